@@ -1,0 +1,124 @@
+=======================
+Housefly-LPM interfaces
+=======================
+
+This note gives every port and register of ``housefly_lpm`` and what is seen at them, fully enough to verify the block from. Formats of the root entry, node, request and tag are in :doc:`spec`. Every port is on ``clk_core`` except the control port (``cfg_*``), which is on ``clk_cfg``.
+
+Ports
+=====
+
+=====================  =====  ======  =======  ==========================================================
+port                   dir    width   edge     description
+=====================  =====  ======  =======  ==========================================================
+``clk_core``           in     1       west     core clock, 0.909 ns
+``clk_cfg``            in     1       west     control-port clock, 5.0 ns, asynchronous
+``rst_core_n``         in     1       west     core reset, active low, asynchronous at the pin
+``rst_cfg_n``          in     1       west     control-port reset, active low, asynchronous at the pin
+``scan_en``            in     1       west     scan shift enable
+``scan_in``            in     16      west     scan chain inputs (15 on ``clk_core``, bit 15 on ``clk_cfg``)
+``scan_out``           out    16      west     scan chain outputs
+``lkp_valid``          in     1       west     lookup offered
+``lkp_ready``          out    1       west     lookup taken when both are high (registered)
+``lkp_addr``           in     128     west     destination address
+``lkp_family``         in     1       west     1 for IPv6
+``lkp_tag``            in     16      west     returned with the result
+``res_valid``          out    1       east     result offered
+``res_ready``          in     1       east     result taken when both are high
+``res_index``          out    28      east     result index
+``res_tag``            out    16      east     tag of the lookup
+``chN_req_valid``      out    1       N/S      node request offered on channel N
+``chN_req_ready``      in     1       N/S      request taken when both are high
+``chN_req_addr``       out    32      N/S      ``{4'b0000, node_index}``
+``chN_req_tag``        out    16      N/S      ``{7'b0, engine, context}``
+``chN_rsp_valid``      in     1       N/S      node response offered
+``chN_rsp_ready``      out    1       N/S      response taken when both are high (registered)
+``chN_rsp_data``       in     512     N/S      node
+``chN_rsp_tag``        in     16      N/S      tag of the request
+``pt_in_data``         in     512     west     pass-through data
+``pt_in_ctrl``         in     24      west     pass-through control
+``pt_out_data``        out    512     east     ``pt_in_data`` two cycles later
+``pt_out_ctrl``        out    24      east     ``pt_in_ctrl`` two cycles later, low in reset
+``cfg_req``            in     1       west     four-phase request
+``cfg_write``          in     1       west     1 for a write
+``cfg_addr``           in     16      west     register word address
+``cfg_wdata``          in     32      west     write data
+``cfg_ack``            out    1       west     four-phase acknowledge
+``cfg_rdata``          out    32      west     read data, valid while ``cfg_ack`` is high after a read
+=====================  =====  ======  =======  ==========================================================
+
+Channels 0 and 1 are on the north edge and channels 2 and 3 on the south edge.
+
+All valid/ready interfaces follow the usual rules. A source keeps its valid and data stable until the transfer, and a valid never waits for a ready. ``lkp_ready`` and ``chN_rsp_ready`` may fall while the valid is high. ``res_ready`` and ``chN_req_ready`` may change in any cycle and act in the same cycle.
+
+Registers
+=========
+
+``cfg_addr`` is a word address. Unlisted addresses read as zero and ignore writes.
+
+==================  =====================  ======  ==============  ===========================================
+address             name                   access  reset           description
+==================  =====================  ======  ==============  ===========================================
+0x0000              ``ID``                 RO      0x4C504D00 +    block identifier, engine count in bits [7:0]
+                                                   ENGINES
+0x0001              ``INTERLEAVE``         RW      26              bits [4:0]: lowest node-index bit of the
+                                                                   channel number
+0x0002              ``DEFAULT_V4``         RW      0               bits [27:0]: IPv4 result without a match
+0x0003              ``DEFAULT_V6``         RW      0               bits [27:0]: IPv6 result without a match,
+                                                                   also for addresses outside 2000::/3
+0x0010              ``LOOKUPS``            RO      0               lookups accepted
+0x0011              ``RESULTS``            RO      0               results sent
+0x0012              ``STEPS``              RO      0               node steps taken
+0x0013              ``DROPPED``            RO      0               responses dropped
+0x0014              ``PARKED``             RO      0               contexts parked
+0x1000 to 0x17FF    ``ROOT_V4[i]``         RW      not reset       IPv4 root entry ``i``
+0x1800 to 0x1FFF    ``ROOT_V6[i]``         RW      not reset       IPv6 root entry ``i``
+==================  =====================  ======  ==============  ===========================================
+
+Unused bits of a register read as zero. Counters are 32 bits, wrap, are cleared only by the ``clk_core`` reset and are not cleared on read. A root entry reads back bits [31:0] as written.
+
+Where requests meet
+===================
+
+==========================================  ================================================================
+case                                        outcome
+==========================================  ================================================================
+root write against lookups                  a lookup accepted after ``cfg_ack`` rises sees the new entry.
+                                            One accepted before may see either entry. The access takes the
+                                            root memory for one cycle and the intake waits that cycle.
+root read against lookups                   as for a write. The read returns the entry as last written.
+two lookups with one tag                    each gets its own result. Their order is free.
+lookups in general                          results leave in any order.
+responses out of order                      allowed on every channel. Each is steered by its tag.
+two channels answering one engine           the engine takes one response a cycle, channels in round-robin
+                                            order. The other waits in its skid.
+two engines requesting one channel          the channel takes one request a cycle, engines in round-robin
+                                            order.
+parked contexts against new lookups         parked contexts issue first, lowest context first.
+parked contexts against responses           responses take the read ports first.
+response for an idle or queued context      dropped and counted in ``DROPPED``.
+response with an engine number of           dropped and counted in ``DROPPED``.
+``ENGINES`` or more
+a response after a ``clk_core`` reset       dropped and counted, whatever its tag.
+to a request from before it
+control transfer during a ``clk_core``      carried out when the reset ends.
+reset
+``clk_cfg`` reset during a transfer         the transfer is abandoned. A started core access completes.
+==========================================  ================================================================
+
+Latencies
+=========
+
+==============================================  ===========
+path                                            cycles
+==============================================  ===========
+node response at the pins to its request        7 (limit 8)
+``pt_in`` to ``pt_out``                         exactly 2
+``clk_core`` reset end to ``lkp_ready``         256 or more
+==============================================  ===========
+
+Integration notes
+=================
+
+* The fabric must answer every request that it accepted before a ``clk_core`` reset within 256 cycles of the reset's end, or the response may reach a context that a new lookup has taken.
+* Each reset pin must be held low for at least four cycles of its clock.
+* Root memory contents are not reset. Every root entry that a lookup can reach must be written first.

@@ -1,0 +1,263 @@
+===========================
+Housefly-LPM specification
+===========================
+
+Housefly-LPM is the longest-prefix-match walker of one forwarding slice of a core router. It takes IPv4 and IPv6 destination lookups, reads a root table inside the block, walks a tree-bitmap trie held in an outside node memory over four channels, and returns a 28-bit result index with the tag of the lookup. It also carries the parser-to-classifier header bus across the slice in exactly two cycles. Finding a child or a result follows the mask-and-count-ones method of *A configurable Classification Engine for Polymorphous Chip Architecture*, section 4.1.1 (mask generation and sum of ones in each pipeline), applied here to a tree bitmap with a 7-bit stride.
+
+The block is closed on ASAP7 with a seven-layer metal stack (signals on M2 to M7) at 1.1 GHz on ``clk_core``. Port names, registers and what is seen at the ports are listed in :doc:`interface`. This document gives the function, the formats, the pipeline, the clocks and resets, and the floorplan.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Function
+========
+
+Lookup
+------
+
+A lookup carries a 128-bit address, a family bit (1 for IPv6) and a 16-bit tag. IPv4 addresses sit in ``lkp_addr[31:0]``. The block resolves IPv6 to /64 and never reads ``lkp_addr[63:32]``.
+
+The root table is indexed as follows:
+
+==========  ===================================  ======================  ====================
+family      condition                            root index              key after the root
+==========  ===================================  ======================  ====================
+IPv4        always                               ``lkp_addr[31:21]``     ``lkp_addr[20:0]``
+IPv6        ``lkp_addr[127:125] == 3'b001``      ``lkp_addr[124:114]``   ``lkp_addr[113:64]``
+IPv6        any other ``lkp_addr[127:125]``      none                    none
+==========  ===================================  ======================  ====================
+
+An IPv6 address outside 2000::/3 resolves to the IPv6 default result without a root read.
+
+A root entry is 32 bits, stored in bits [31:0] of a 39-bit word. Bits [38:32] are written as zero and never read.
+
+=========  =========  =================================================
+bits       name       meaning
+=========  =========  =================================================
+31         valid      the entry is in use
+30         node       1: ``pointer`` is a node index and a walk starts
+                      0: ``pointer`` is the result index
+29:28      reserved   written as zero, ignored
+27:0       pointer    node index or result index
+=========  =========  =================================================
+
+An entry with ``valid`` at 0 resolves to the default result of the family (``DEFAULT_V4`` or ``DEFAULT_V6``). An entry with ``valid`` at 1 and ``node`` at 0 resolves to ``pointer``. An entry with both at 1 starts a walk at node ``pointer`` with no best result. Prefixes shorter than the root (/11 for IPv4, /14 for IPv6) are expanded into the root entries, and into bit 0 of the internal bitmap of a node that an entry points to.
+
+Node format
+-----------
+
+A node is 512 bits on ``chN_rsp_data``. The step reads 311 of them. The other bits are never stored or steered.
+
+==========  ================  =====================================================
+bits        name              meaning
+==========  ================  =====================================================
+126:0       internal bitmap   bit ``2**l - 1 + k`` is the prefix of length ``l`` (0 to 6)
+                              whose bits below the node are ``k``
+255:128     external bitmap   bit ``128 + k`` is set when the child whose next seven
+                              bits are ``k`` exists
+283:256     child base        node index of the first child
+315:288     result base       result index of the first internal prefix
+511:316,    unused            not read
+127
+==========  ================  =====================================================
+
+Children of one node are stored as one contiguous block from the child base, in order of ``k``. Results of one node are stored from the result base, in order of internal bit number.
+
+Node step
+---------
+
+A walk keeps, for each lookup, its remaining key bits, a step number ``s`` and a best result. The key is held left-aligned in a 50-bit field (``key[49:0]``), so step ``s`` reads the seven bits ``key[49-7s : 43-7s]`` as the stride value ``v``. IPv4 puts its 21 key bits in ``key[49:29]`` and IPv6 its 50 key bits in ``key[49:0]``.
+
+1. Longest internal match. For ``l`` from the largest allowed length down to 0, the candidate bit is ``2**l - 1 + (v >> (7 - l))``. The first candidate whose internal bit is set is the match at bit ``m``. The largest allowed length is 6, except at IPv6 step 7, where it is 1.
+2. Result. When there is a match, the best result becomes ``result_base + popcount(internal[m-1:0])`` (28-bit sum, modulo 2**28).
+3. Child. When the step is not the last of its family and external bit ``v`` is set, the next node is ``child_base + popcount(external[v-1:0])`` (modulo 2**28), and the walk continues with ``s + 1``.
+4. IPv4 step 2 is the last IPv4 step. There, a set external bit ``v`` stands for a /32 prefix, and the lookup retires with ``child_base + popcount(external[v-1:0])``.
+5. IPv6 step 7 is the last IPv6 step. It reads one key bit (``key[0]``, as the top bit of ``v`` with the other six at zero), considers lengths 0 and 1 only, and ignores the external bitmap.
+6. A step that does not continue retires the lookup with its best result, or with the default result of its family when it has none.
+
+IPv4 thus takes at most three steps (prefixes /11 to /32) and IPv6 at most eight (prefixes /14 to /64).
+
+Results
+-------
+
+Every accepted lookup gives exactly one result: ``res_index`` and the tag of the lookup. Results leave in any order. The tag is the only link between a lookup and its result, and two lookups in flight may carry the same tag. Each then gets its own result.
+
+Requests and channels
+---------------------
+
+A node request carries the node address and a tag. The address is ``{4'b0000, node_index[27:0]}``. The tag is ``{7'b0000000, engine[1:0], context[6:0]}``. The fabric returns the tag unchanged with the node. The channel of a node is ``node_index[p+1:p]``, where ``p`` is the ``INTERLEAVE`` register (0 to 31, with index bits above 27 read as zero). The reset value 26 is a coarse interleave, in which each quarter of the node space lives on one channel. The value 0 is a fine interleave.
+
+A response is dropped and counted in ``DROPPED`` when its engine field is ``ENGINES`` or more, or when its context is not waiting for a response. Response tag bits [15:9] are ignored. A dropped response has no other effect.
+
+Walk engines
+------------
+
+The block has ``ENGINES`` walk engines (parameter on ``housefly_lpm``, 4). Each holds 128 contexts. A context stores its lookup in two rows of 64 bits, one in the key memory and one in the state memory of its engine.
+
+==========  =========  ===============================================
+memory      bits       field
+==========  =========  ===============================================
+key         49:0       remaining key bits, left-aligned
+key         63:50      parked child node index, bits [13:0]
+state       2:0        step number ``s``
+state       3          family
+state       4          best result valid
+state       32:5       best result
+state       48:33      lookup tag
+state       62:49      parked child node index, bits [27:14]
+state       63         unused, written as zero
+==========  =========  ===============================================
+
+A walk whose first node is on channel ``c`` goes to engine ``c mod ENGINES`` when that engine can take it. Otherwise it goes to the next engine, in round-robin order, that can. An engine can take a lookup when it has a free context that is not yet promised to a queued lookup and its two-entry lookup queue has room.
+
+Each engine has one issue slot a cycle. The slot either writes back the state of a step that continues, or writes the initial rows of a new lookup from the queue. A step that retires leaves the slot free, so a new lookup takes it without a bubble.
+
+Every write of a continuing context stores the child node index in the spare bits of both rows, through the write masks. When the request register of the engine is occupied, the context is marked parked instead of issuing. Parked contexts are read back and issued, lowest context first, whenever the request register is free and no response needs the read ports, ahead of new lookups. A step therefore never waits for a request to leave, and responses are always taken whatever the fabric does with its request readies.
+
+Each engine keeps a busy bit, a waiting bit and a parked bit for each context. The waiting bit is set when the request leaves the engine and cleared when its response is taken.
+
+Throughput
+----------
+
+The block sustains ``ENGINES`` node steps a cycle. With ``ENGINES`` = 4 that is one IPv4 lookup a cycle (three steps) or one IPv6 /64 lookup every two cycles (eight steps), under these conditions, which the workload run reproduces:
+
+* the fabric accepts a request on every channel in every cycle and answers each after a fixed latency (24 cycles in the testbench),
+* coarse interleave, each root subtree on one channel, the subtrees spread evenly over the first ``ENGINES`` channels, and lookups that visit them in turn,
+* IPv6 lookups resolve at /64 after eight steps, and IPv4 lookups after three.
+
+A stream that stays inside one subtree gets one step a cycle with a coarse interleave. The workload run also reports that rate and the rate of random placement with a fine interleave. Neither is a target.
+
+Control port
+============
+
+The control port runs on ``clk_cfg`` with a four-phase handshake. The host drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and then raises ``cfg_req``. It holds them stable until it has seen ``cfg_ack`` high and dropped ``cfg_req``. The block raises ``cfg_ack`` once the access is done, with ``cfg_rdata`` valid for a read, and drops it after ``cfg_req`` falls. The host raises ``cfg_req`` again only after ``cfg_ack`` is low. The registers are listed in :doc:`interface`.
+
+A root access takes the single port of the root memory for one cycle, and the intake waits that cycle. A lookup accepted after ``cfg_ack`` rises for a root write sees the new entry. A lookup accepted before it may see the old entry or the new one. Root memory contents are not reset.
+
+Every register access is idempotent, and counters are not cleared on read, so a transfer cut by a reset can be repeated.
+
+Clocks and resets
+=================
+
+======================  ===========  ======================================================
+clock                   period       domain
+======================  ===========  ======================================================
+``clk_core``            0.909 ns     everything but the control port
+``clk_cfg``             5.0 ns       ``lpm_cfg_port``, asynchronous to ``clk_core``
+======================  ===========  ======================================================
+
+Every crossing is a two-flop ``lpm_sync`` on the four-phase request and acknowledge. The address, write data and read data are held stable while the other side samples them.
+
+Each reset pin (``rst_core_n``, ``rst_cfg_n``, active low and asynchronous at the pin) passes a three-stage synchronizer (``lpm_reset_sync``) in its own domain. Its outputs are synchronous resets, because the scan flops of the library have no asynchronous reset. The pin must be held low for at least four cycles of its clock. Port-facing registers are reset while stage 2 or stage 3 is asserted, and the rest while stage 3 is asserted. A port therefore closes one cycle before the logic behind it enters reset, and it opens no earlier than the logic leaves it.
+
+While a domain is in reset, no port of that domain accepts a transfer: ``lkp_ready``, ``chN_rsp_ready`` and ``cfg_ack`` are low, and ``res_valid``, ``chN_req_valid`` and ``pt_out_ctrl`` are low.
+
+Reset of ``clk_core`` alone
+---------------------------
+
+Every context is freed and every lookup in flight is lost. Registers return to their reset values and counters to zero. Root memory keeps its contents. For 256 cycles after the reset ends (the drain window), ``lkp_ready`` stays low and ``chN_rsp_ready`` is high. Every response in that window finds no waiting context and is dropped and counted. The fabric must answer every request that it took before the reset within that window.
+
+A control transfer that is waiting when the reset ends is carried out then. The core half of the handshake (its acknowledge and read-data registers) is cleared by the reset only once the synchronized ``cfg_req`` is low, so every four-phase cycle completes once, with stable data.
+
+Reset of ``clk_cfg`` alone
+--------------------------
+
+The transfer on the control port is abandoned and ``cfg_ack`` falls. The core side finishes an access that it has started. The handshake starts clean once both the request and the acknowledge are low. Lookups, walks and results go on.
+
+Modes
+=====
+
+=========  ============================================================================
+mode       description
+=========  ============================================================================
+func       both clocks at their periods, ``scan_en`` at 0
+shift      both clocks at 10 ns, ``scan_en`` at 1
+=========  ============================================================================
+
+Full scan uses 16 chains, 15 on ``clk_core`` and one on ``clk_cfg``, which never mix clocks. ``scan_en`` selects shift and opens every clock gate through its test enable. No chain ends on the first stage of a synchronizer. The RTL holds the scan ports, with ``scan_out`` driven low. Chains are stitched after placement.
+
+Pipeline
+========
+
+The loop from a node response at the pins to its dependent request at the pins:
+
+=======  ==========================  ==============================================================
+cycle    where                       work
+=======  ==========================  ==============================================================
+0        channel input skid          capture the 311 used node bits and the tag
+1        crossbar, engine input      check the tag, arbitrate, steer to the engine node register,
+                                     drive the context read address
+2        engine                      memory read, key-bit select, candidate bits, group counts,
+                                     first half of the prefix sums
+3        engine                      longest match, rest of the prefix sums
+4        engine                      prefix-sum select, masked partial-group counts
+5        engine                      result and child adds, decision, write-back, request register
+                                     or park
+6        request arbiter             channel choice, channel output register
+=======  ==========================  ==============================================================
+
+A response at the pins in cycle 0 gives its request at the pins in cycle 7, inside the limit of eight. The 120-bit ones-counts are split so that the counts that depend only on the node (8-bit group counts and their prefix sums) take cycles 2 and 3 while the key arrives from memory, and only a prefix-sum select and one masked 8-bit group are left for cycle 4.
+
+Every data and valid input goes straight into a register, and every output comes straight from one. ``lkp_ready`` and ``chN_rsp_ready`` are registered, so the inputs behind them have two-entry skids. ``res_ready`` and ``chN_req_ready`` pop the output register and its skid in the same cycle, with that logic placed under the pins.
+
+The pass-through bus (512 data and 24 control bits) takes exactly two ``clk_core`` cycles from ``pt_in`` to ``pt_out``.
+
+Units
+=====
+
+=====================  ==========================================================================
+unit                   function
+=====================  ==========================================================================
+``lpm_intake``         input skid, root index, root read, engine choice, first request, drain window
+``lpm_root_table``     root memories, control-port reads and writes, one-cycle intake stall for each
+``lpm_engine``         busy, waiting and parked maps, issue slot, write-back and parking, request
+                       register, retire
+``lpm_node_step``      key-bit select, internal longest match, masked ones-counts, base adds
+``lpm_rsp_xbar``       channel input skids, tag checks, round-robin over channels for each engine,
+                       4x4 steering of the used node bits
+``lpm_req_arb``        round-robin over engines for each channel, channel output registers
+``lpm_result_merge``   round-robin over the intake and the engines, result FIFO, output register
+``lpm_passthru``       two 536-bit register stages
+``lpm_cfg_port``       control port on ``clk_cfg``, its half of the handshake
+``lpm_cfg_regs``       core half of the handshake, registers and counters
+=====================  ==========================================================================
+
+Memories, clock gates and synchronizers sit behind wrappers: ``lpm_sram_2048x39`` (root memories ``u_root_v4`` and ``u_root_v6``, single port), ``lpm_sram_128x64_1r1w`` (``u_key`` and ``u_state`` in every engine), ``lpm_clock_gate``, ``lpm_sync`` and ``lpm_reset_sync``.
+
+Unit interfaces
+---------------
+
+All unit ports are on ``clk_core`` unless stated. ``rst`` is the logic reset (stage 3) and ``rst_port`` the port reset (stage 2 or 3), both active high.
+
+Intake to engine ``e``: ``new_valid``, ``new_ready``, ``new_key[49:0]``, ``new_family``, ``new_tag[15:0]``, ``new_node[27:0]``. A transfer happens when both valid and ready are high. ``new_ready`` is a register output of the engine.
+
+Crossbar to engine ``e`` (cycle 1): ``rsp_valid``, ``rsp_context[6:0]``, ``rsp_node[310:0]`` (``{result base, child base, external, internal}``), and ``rsp_ready`` from the engine, a register output. The crossbar sends nothing to an engine whose ``rsp_ready`` is low, and the engine takes everything sent while it is high.
+
+Engine ``e`` to request arbiter: ``req_valid``, ``req_node[27:0]``, ``req_channel[1:0]``, ``req_context[6:0]`` from the request register, and ``req_ready`` from the arbiter, which takes the request in the cycle that it is high.
+
+Engine ``e`` and intake to result merge: ``valid``, ``index[27:0]``, ``tag[15:0]``, ``ready``.
+
+Engine to control registers: one-cycle pulses ``step_event``, ``drop_event`` and ``park_event``, and the ``interleave[4:0]`` input.
+
+Floorplan
+=========
+
+The die is about 1:1.3, width to height, at 46% starting utilization, about 170 by 220 um before freeze. The floorplan follows the data flow.
+
+=========================================  =================================================================
+region                                     contents
+=========================================  =================================================================
+west column, about 62 um wide              both root memories upright, pins facing inward, intake between them
+north-west corner                          control port and its synchronizers
+four quadrants east of the west column     engines 0 and 1 north, 2 and 3 south, each with its two context
+                                           memories at the outer edge of its quadrant
+engine region, full width                  the crossbar as bit slices spread over the width
+north and south edges                      channel skids and output registers under their pins
+x = 66 um and x = 140 um                   the two pass-through stages
+east edge, mid height                      result merge and FIFO
+=========================================  =================================================================
+
+Signals route on M2 to M7. The crossbar runs north to south on M5 and M7, and the pass-through west to east on M4 and M6 (M6 alone over the macros, which block M1 to M4). North and south pins sit on M5 at 0.096 um and M7 at 0.192 um pitch, about 75 um an edge centred over the engines. West and east pins sit on M4 and M6.
+
+The power grid is M1 followpins with VDD and VSS straps on M6 and M7 only, at most 25% of their tracks. Each rail is fed on its M7 straps at points of a 40 um square array, offset by half a pitch between VDD and VSS. The derived kit is written at build time from the installed ASAP7 without M8, M9, V7 and V8.
