@@ -59,4 +59,7 @@ package lpm_pkg;
   localparam logic [4:0]  INTERLEAVE_RESET = 5'd26;
   localparam int          DRAIN_CYCLES     = 256;
 
+  // IDENTIFIER
+  localparam logic [31:0] ID_BASE = 32'h4C504D00;   // plus ENGINES
+
 endpackage
