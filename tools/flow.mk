@@ -1,0 +1,18 @@
+# Commands of the team's tools, included by the Makefile. The flow's scripts stay tool-neutral:
+# synthesis reads tools/synth.tcl, and the layout stages are OpenROAD Tcl run by laypnr.
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+
+# SYNTHESIS
+# synth_command OUT_DIR
+define synth_command
+$(SYNTHESIS) tools/synth.tcl $(1) $(THREADS) $(KIT_DIR) $(SDC_FUNC) $(RTL_FILES)
+endef
+
+# LAYOUT
+# layout_command SCRIPT, with the stage's variables in front
+define layout_command
+FLOW_KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS) FLOW_SDC="$(SDC_FUNC)" \
+FLOW_NETLIST=$(NETLIST) $(LAYOUT) -exit $(1)
+endef
