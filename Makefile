@@ -1,0 +1,157 @@
+# Housefly-LPM: derived kit, synthesis, layout stages and checks. Tool commands are in tools/flow.mk.
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := housefly_lpm
+THREADS := 8
+PLATFORM_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+BUILD := build
+KIT_DIR := $(BUILD)/kit
+FLOW_DIR := $(BUILD)/flow
+SYNTH_DIR := $(FLOW_DIR)/synth
+LOG_DIR := $(FLOW_DIR)/logs
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+BLOCK_DIR := flow/$(DESIGN)
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+include tools/flow.mk
+
+.PHONY: all kit synth floorplan pdn global-place place clock route eco picture power-sources \
+	check-stack check-floorplan check-placed early ci ci-flow ci-signoff clean-flow FORCE
+
+all: place picture power-sources
+
+# INPUT SUMS
+# A stage's sum file holds the checksums of its inputs and changes only when one of them does, so a
+# stage is redone exactly when the content of its inputs changes.
+define input_sum
+@mkdir -p $(dir $@)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# DERIVED KIT
+KIT_SOURCES := flow/kit/derive_kit.tcl $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+	$(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(PLATFORM_DIR)/KLayout/asap7.lyp
+
+kit: $(KIT_DIR)/kit.tcl
+
+$(KIT_DIR)/kit.sum: FORCE
+	$(call input_sum,$(KIT_SOURCES))
+
+$(KIT_DIR)/kit.tcl: $(KIT_DIR)/kit.sum
+	tclsh flow/kit/derive_kit.tcl $(PLATFORM_DIR) $(KIT_DIR) | tee $(KIT_DIR)/derive_kit.log
+
+check-stack: $(KIT_DIR)/kit.tcl
+	@mkdir -p $(KIT_DIR)/stack_check
+	STACK_CHECK_DIR=$(KIT_DIR)/stack_check $(LAYOUT) -exit flow/kit/check_stack.tcl \
+		2>&1 | tee $(KIT_DIR)/stack_check/stack_check.log
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/synth.sum: $(KIT_DIR)/kit.tcl FORCE
+	$(call input_sum,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(KIT_DIR)/kit.tcl)
+
+$(NETLIST): $(SYNTH_DIR)/synth.sum
+	@mkdir -p $(LOG_DIR)
+	$(call synth_command,$(SYNTH_DIR)) 2>&1 | tee $(LOG_DIR)/synth.log
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes build/flow/STAGE.odb, .def and .v.
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+global-place: $(FLOW_DIR)/global_place.odb
+place: $(FLOW_DIR)/place.odb
+clock: $(FLOW_DIR)/clock.odb
+route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
+
+LAYOUT_COMMON := $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(SDC_FUNC) $(KIT_DIR)/kit.tcl
+
+$(FLOW_DIR)/floorplan.sum: $(NETLIST) FORCE
+	$(call input_sum,$(LAYOUT_COMMON) $(NETLIST) $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pin_order.tcl)
+
+$(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/floorplan.odb FORCE
+	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/floorplan.def $(BLOCK_DIR)/pdn.tcl)
+
+$(FLOW_DIR)/global_place.sum: $(FLOW_DIR)/pdn.odb FORCE
+	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/pdn.def $(BLOCK_DIR)/place.tcl)
+
+$(FLOW_DIR)/place.sum: $(FLOW_DIR)/global_place.odb FORCE
+	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/global_place.def $(BLOCK_DIR)/place.tcl)
+
+$(FLOW_DIR)/clock.sum: $(FLOW_DIR)/place.odb FORCE
+	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/place.def $(BLOCK_DIR)/clock.tcl)
+
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/clock.odb FORCE
+	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/clock.def $(BLOCK_DIR)/route.tcl)
+
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.odb FORCE
+	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/route.def $(BLOCK_DIR)/eco.tcl)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sum
+	@mkdir -p $(LOG_DIR)
+	$(call layout_command,$(BLOCK_DIR)/floorplan.tcl) 2>&1 | tee $(LOG_DIR)/floorplan.log
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sum
+	$(call layout_command,$(BLOCK_DIR)/pdn.tcl) 2>&1 | tee $(LOG_DIR)/pdn.log
+
+$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.sum
+	FLOW_STEP=global $(call layout_command,$(BLOCK_DIR)/place.tcl) 2>&1 | tee $(LOG_DIR)/global_place.log
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sum
+	FLOW_STEP=detail $(call layout_command,$(BLOCK_DIR)/place.tcl) 2>&1 | tee $(LOG_DIR)/place.log
+
+# From the clock tree on, hold is repaired at the fast corner too.
+$(FLOW_DIR)/clock.odb: $(FLOW_DIR)/clock.sum
+	FLOW_CORNERS="SS FF" $(call layout_command,$(BLOCK_DIR)/clock.tcl) 2>&1 | tee $(LOG_DIR)/clock.log
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sum
+	FLOW_CORNERS="SS FF" $(call layout_command,$(BLOCK_DIR)/route.tcl) 2>&1 | tee $(LOG_DIR)/route.log
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sum
+	FLOW_CORNERS="SS FF" $(call layout_command,$(BLOCK_DIR)/eco.tcl) 2>&1 | tee $(LOG_DIR)/eco.log
+
+# CHECKS AND VIEWS
+check-floorplan: $(FLOW_DIR)/global_place.odb
+	$(call layout_command,flow/check_floorplan.tcl) 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+check-placed: $(FLOW_DIR)/place.odb
+	CHECK_LEGAL=1 CHECK_DEF=$(FLOW_DIR)/place.def $(call layout_command,flow/check_floorplan.tcl) \
+		2>&1 | tee $(LOG_DIR)/check_placed.log
+
+power-sources: $(FLOW_DIR)/power_sources.toml
+
+$(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/pdn.odb flow/power_sources.tcl
+	POWER_SOURCES=$@ $(call layout_command,flow/power_sources.tcl) 2>&1 | tee $(LOG_DIR)/power_sources.log
+
+picture: $(FLOW_DIR)/place.png
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(FLOW_DIR)/place.def \
+		PICTURE_PNG=$(abspath $@) openroad -gui -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+early: $(FLOW_DIR)/global_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/global_place.def
+
+# CONTINUOUS INTEGRATION
+# The flow through global placement, with its own checks, the early sign-off run on that placement,
+# and the sign-off command's lock, design and bench groups.
+ci-flow: $(FLOW_DIR)/global_place.odb check-stack check-floorplan
+
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+ci: ci-flow early ci-signoff
+
+clean-flow:
+	rm -rf $(FLOW_DIR) $(KIT_DIR)
+
+FORCE:

@@ -1,0 +1,97 @@
+source flow/housefly_lpm/setup.tcl
+load_stage floorplan
+read_constraints
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 rails along the rows, joined by via stacks to vertical M7 straps, and horizontal M6 straps that
+# mesh the M7 straps. VDD and VSS alternate at half a pitch. The M7 pitch is under the width of a
+# context memory less one strap, so every macro lies under a strap of each net. The M7 straps are the
+# block's supply pins.
+set m7_width 0.288
+set m7_pitch 7.68
+define_pdn_grid -name core -voltage_domains CORE -pins {M7}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 1.92 -starts_with POWER
+
+# The via stacks from the rails to M7 pass M6 on the rows' edges, and a strap of either net there
+# stops them. The M6 straps are therefore of the least width and run along the middle of a row, clear
+# of the stacks on both sides. Both nets stay in the middle of a row because the pitch is an even
+# number of rows (5.4 um). They join the M7 straps across the die, also where macros cut the rows.
+set m6_width 0.032
+set m6_pitch 5.4
+set m6_offset [expr {9 * 0.27 + 0.135 - $m6_width / 2}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset -starts_with POWER
+
+# The generated V6 cuts stand 34 nm apart, under the 45 nm that the rules ask: every connection
+# through V6 gets a cut pitch of 80 nm.
+add_pdn_connect -grid core -layers {M1 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# MACRO GRIDS
+# The memories' supply pins are M4 bars across their width, reached by via stacks from the M7 straps
+# above them.
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+    -cells [list $root_macro $context_macro] -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch {0.08 0.08}
+
+pdngen
+
+# STRAP TRACK SHARE
+# A track counts as taken when a wire of the least width on it would come closer to a strap than the
+# spacing that a wide wire asks (72 nm on M6 and M7).
+set tech [ord::get_db_tech]
+set wide_spacing 0.072
+set share_report [open $report_dir/strap_share.rpt w]
+foreach layer_name {M6 M7} {
+    set layer [$tech findLayer $layer_name]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set grid [[block] findTrackGrid $layer]
+    set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+    set reach [dbu [expr {$wide_spacing + [microns [$layer getWidth]] / 2}]]
+    set intervals {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[[block] findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box getTechLayer] ne $layer || [$box isVia]} {
+                    continue
+                }
+                set low [expr {$vertical ? [$box xMin] : [$box yMin]}]
+                set high [expr {$vertical ? [$box xMax] : [$box yMax]}]
+                set length [expr {$vertical ? [$box dy] : [$box dx]}]
+                if {$length > 10 * ($high - $low)} {
+                    lappend intervals [list [expr {$low - $reach}] [expr {$high + $reach}]]
+                }
+            }
+        }
+    }
+    set taken 0
+    foreach track $tracks {
+        foreach interval $intervals {
+            lassign $interval low high
+            if {$track > $low && $track < $high} {
+                incr taken
+                break
+            }
+        }
+    }
+    set share [expr {100.0 * $taken / [llength $tracks]}]
+    set line [format "strap share %s: %d of %d tracks, %.1f%%" $layer_name $taken [llength $tracks] $share]
+    puts $line
+    puts $share_report $line
+    if {$share > 25.0} {
+        check_fault "straps take $share% of the $layer_name tracks, over 25%"
+    }
+}
+close $share_report
+
+# CHECKS
+check_macro_placement
+check_supply_connections 1
+finish_checks pdn
+save_stage pdn

@@ -1,0 +1,48 @@
+# Global placement (FLOW_STEP global), then port buffers, repair and legal placement (FLOW_STEP
+# detail). Continuous integration stops after the first.
+source flow/housefly_lpm/setup.tcl
+set step $::env(FLOW_STEP)
+
+# GLOBAL PLACEMENT
+if {$step eq "global"} {
+    load_stage pdn
+    read_constraints
+
+    # The cells fill about a quarter of the free core, so the target density spreads them over
+    # somewhat more than half of it.
+    global_placement -timing_driven -density 0.55 -random_seed 1
+
+    estimate_parasitics -placement
+    report_stage_timing global_place
+
+    check_constraints global_place
+    check_macro_placement
+    check_supply_connections 1
+    finish_checks global_place
+    save_stage global_place
+    exit
+}
+
+# PORT BUFFERS AND REPAIR
+load_stage global_place
+read_constraints
+estimate_parasitics -placement
+
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage_timing place
+report_cells place
+
+check_constraints place
+check_macro_placement
+check_supply_connections
+finish_checks place
+save_stage place

@@ -1,0 +1,14 @@
+# Settings of housefly_lpm that every stage shares.
+source flow/lib/setup.tcl
+set design housefly_lpm
+set block_dir flow/housefly_lpm
+
+# CELLS
+# The layout keeps the synthesis bars but frees the scan flops, which it places itself.
+set tap_cell TAPCELL_ASAP7_75t_L
+set layout_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $layout_dont_use
+
+# FLOORPLAN NAMES
+set root_macro fakeram7_2048x39
+set context_macro fakeregfile_128x64
