@@ -1,0 +1,83 @@
+Trial placement at 909 ps
+=========================
+
+The first netlist of the full RTL (ENGINES = 4) was synthesized at the slow corner and placed on the
+designed floorplan, through port buffers, design repair and setup repair, with ideal clocks. All
+timing is at SS with the 5% derates, 10% on the SRAMs and the SDC's uncertainty, with wires
+estimated from the placement. The SRAM figures rest on typical-only views, so they are estimates.
+
+Run table
+---------
+
+=====================  =======  =======  ======  ========  =====  ===========  ============
+Stage reached          WNS ps   TNS ps   hold    overflow  DRC    cells        area um2
+=====================  =======  =======  ======  ========  =====  ===========  ============
+synthesis              +2       0        --      --        --     45,684       6,941 + 9,021
+global placement       -8.9     -28.6    -7.3    --        --     --           --
+placement and repair   +35.5    0        +18.4   --        --     53,731       8,661 + 9,021
+=====================  =======  =======  ======  ========  =====  ===========  ============
+
+Cells count neither taps (4,698) nor the ten macros. The synthesis slack is the tool's own estimate
+of the layout. Hold is with ideal clocks at SS, so it says little yet.
+
+Synthesis
+---------
+
+- 45,684 cells, 13,243 of them registers and 26 instantiated clock gates, in 29 s on 8 threads.
+- 11,682 inverters: the ASAP7 flops have only an inverted output, and the registers keep their
+  polarity for the equivalence check.
+- Threshold voltages by cell count: RVT 92.5%, LVT 4.9%, SLVT 2.6%.
+
+Floorplan and grid
+------------------
+
+- Cells 6,941 um2, growth into scan flops 965 um2 and macros 9,021 um2 at 46% give a core of
+  169.34 x 220.32 um and a die of 171.50 x 222.48 um (1:1.30).
+- Root tables at the south end of the west column, intake between them, column edge at 61.2 um.
+  Context memories at the outer sides of the engine quadrants, engine 0's pair centred in its
+  quadrant so that rows join the north-west corner to the east.
+- Pass-through stages held in columns at x = 63.4 to 74.2 um and 137.5 to 148.3 um.
+- North and south pin rows span 75.7 um, centred at 116.3 um over the engines.
+- Straps: M7 0.288 um at a 7.68 um pitch take 11.5% of the M7 tracks, M6 0.032 um at a 5.4 um
+  pitch take 7.6% of the M6 tracks.
+
+The first grid had 0.288 um M6 straps on the row edges and failed: the grid generator could not
+place the rail via stacks next to them, and stopped on 86 unconnected bands of M1 rails. With only M7 straps the root
+column was cut off from the rest of VDD, since the macros cut every row between them. Thin M6
+straps along the middle of the rows, at an even number of rows' pitch, kept every stack and, with
+engine 0's memories moved down from the corner, join the column to the rest of the grid.
+
+Placement
+---------
+
+- Global placement (timing driven, density 0.55) took 13 s, placement with port buffers (2,354) and
+  repair 12 s.
+- After repair: utilization 47.4%, threshold voltages RVT 82.2%, LVT 10.8%, SLVT 7.0%.
+- The worst paths run inside the engines, about 17 gates deep, from the state memory read or the node
+  register to stage 3 of the node step::
+
+    35.5 ps  engines[2].u_engine.u_state.u_macro -> engines[2].u_engine.u_step.continue3
+    35.7 ps  engines[3].u_engine.node[161] -> engines[3].u_engine.u_step.external_total3[10]
+    37.9 ps  engines[1].u_engine.u_state.u_macro -> engines[1].u_engine.u_step.continue3
+    41.2 ps  engines[1].u_engine.node[0] -> engines[1].u_engine.u_step.internal_total3[4]
+
+The early sign-off run on the global placement passed lock, placement (taps), exceptions,
+constrained and sdc in about 5 minutes.
+
+Trial global route
+------------------
+
+A global route of the placed design, run by hand and not yet a stage of the flow, took 4 s. It
+left 1,513 gcell edges over their capacity, reduced by a quarter for the detailed router, by 1,806
+tracks in all, though every such edge still had free tracks. The crowded edges lie over the two root
+tables between y = 80 and 140 um, where the pass-through bus and the lookups cross the column.
+Over the macros only M6 runs east to west, and the via stacks that feed the macros from the M7 straps
+take part of it. The pass-through pins and stages will be spread over a taller band next.
+
+Not done or not checked
+-----------------------
+
+- No clock tree, routing or hold repair at the fast corner yet. A first clock tree stage stops on
+  its own constraint check: with port delays on a reference register, the unread input bits (node
+  bits the step never uses) show as 880 unconstrained endpoints.
+- Scan chains are not stitched. Each scan input takes its flop's data input until then.
