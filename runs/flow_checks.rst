@@ -36,7 +36,9 @@ How each check works:
 - Constraints that match nothing: while the SDC is read, every object query (``get_ports``,
   ``get_pins``, ``get_cells``, ``get_nets``, ``get_clocks``, ``get_lib_cells``) is run again pattern
   by pattern, and an empty pattern is a fault.
-- Unconstrained endpoints: ``check_setup -verbose`` must print nothing.
+- Unconstrained endpoints: ``check_setup -verbose`` must print nothing. Input ports that drive
+  nothing are left out of its list of endpoints and counted in a note. They appear there once the
+  port delays count from a reference register after the clock tree (880 unread node bits).
 - Macros: each is placed, inside the core, on the manufacturing grid and the site grid of the
   rows, and overlaps no other.
 - Supply pins: every supply pin of every instance is on a net of its kind, and ``check_power_grid``

@@ -77,7 +77,8 @@ take part of it. The pass-through pins and stages will be spread over a taller b
 Not done or not checked
 -----------------------
 
-- No clock tree, routing or hold repair at the fast corner yet. A first clock tree stage stops on
-  its own constraint check: with port delays on a reference register, the unread input bits (node
-  bits the step never uses) show as 880 unconstrained endpoints.
+- The clock tree stage has run once outside the table (SS and FF, propagated clocks): worst setup
+  slack +28.0 ps, worst hold slack +10.1 ps, no negative slack, 57,518 cells. The SRAM clock pins
+  still sit on the tree builder's own macro branches, and the 50 ps of SRAM hold is not yet
+  judged with extracted wires.
 - Scan chains are not stitched. Each scan input takes its flop's data input until then.

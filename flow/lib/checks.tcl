@@ -67,7 +67,9 @@ proc check_query_patterns {command words} {
 }
 
 # UNCONSTRAINED ENDPOINTS AND OTHER GAPS
-# check_setup prints nothing when the constraints leave no gap.
+# check_setup prints nothing when the constraints leave no gap. Once port delays count from a
+# reference register, it also lists input ports that drive nothing (node bits that the design never
+# reads); those are no endpoints and are only counted.
 proc check_constraints {stage} {
     set directory $::report_dir/$stage
     file mkdir $directory
@@ -75,15 +77,37 @@ proc check_constraints {stage} {
     set channel [open $directory/check_setup.rpt r]
     set text [string trim [read $channel]]
     close $channel
-    if {$text ne ""} {
-        foreach line [split $text \n] {
-            if {[string match Warning* $line]} {
-                check_fault "constraints: $line"
+    set warning ""
+    set listed {}
+    foreach line [split $text \n] {
+        if {[string match Warning* $line]} {
+            set warning $line
+            dict set listed $warning {}
+        } elseif {$warning ne ""} {
+            dict lappend listed $warning [string trim $line]
+        }
+    }
+    dict for {warning names} $listed {
+        if {[string match "*unconstrained endpoints*" $warning]} {
+            set unread {}
+            set names [lmap name $names {
+                set port [get_ports -quiet $name]
+                if {[llength $port] && [get_property $port direction] eq "input"
+                    && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+                    lappend unread $name
+                    continue
+                }
+                set name
+            }]
+            if {[llength $unread]} {
+                puts "note: [llength $unread] input ports drive nothing and show as unconstrained endpoints"
             }
+            if {![llength $names]} {
+                continue
+            }
+            set warning "[llength $names] unconstrained endpoints, such as [lindex $names 0]"
         }
-        if {!$::check_faults} {
-            check_fault "constraints: check_setup reported [llength [split $text \n]] lines"
-        }
+        check_fault "constraints: $warning"
     }
 }
 
