@@ -1,10 +1,13 @@
-Trial placement at 909 ps
-=========================
+Trial layout at 909 ps
+======================
 
 The first netlist of the full RTL (ENGINES = 4) was synthesized at the slow corner and placed on the
-designed floorplan, through port buffers, design repair and setup repair, with ideal clocks. All
-timing is at SS with the 5% derates, 10% on the SRAMs and the SDC's uncertainty, with wires
-estimated from the placement. The SRAM figures rest on typical-only views, so they are estimates.
+designed floorplan, through port buffers, design repair and setup repair, with ideal clocks. It
+then went on through the clock tree, routing and one repair round on the routed database. All
+timing has the 5% derates, 10% on the SRAMs and the SDC's uncertainty. Up to placement it is at SS
+with wires estimated from the placement; from the clock tree on, SS and FF with propagated clocks,
+and after routing with wires extracted by the derived rules. The SRAM figures rest on
+typical-only views, so they are estimates.
 
 Run table
 ---------
@@ -14,11 +17,15 @@ Stage reached          WNS ps   TNS ps   hold    overflow  DRC    cells        a
 =====================  =======  =======  ======  ========  =====  ===========  ============
 synthesis              +2       0        --      --        --     45,684       6,941 + 9,021
 global placement       -8.9     -28.6    -7.3    --        --     --           --
-placement and repair   +35.5    0        +18.4   --        --     53,731       8,661 + 9,021
+placement and repair   +41.1    0        --      --        --     53,560       8,632 + 9,021
+clock tree             +29.0    0        +10.1   --        --     56,756       --
+detailed route         +53.2    0        -6.7    1,570     0      56,756       --
+routed repair round    +53.2    0        +10.1   --        0      58,501       9,078 + 9,021
 =====================  =======  =======  ======  ========  =====  ===========  ============
 
 Cells count neither taps (4,698) nor the ten macros. The synthesis slack is the tool's own estimate
-of the layout. Hold is with ideal clocks at SS, so it says little yet.
+of the layout. Overflow counts global-route edges over the capacity reduced by a quarter for the
+detailed router; every one of them still had free tracks. DRC is the router's own count.
 
 Synthesis
 ---------
@@ -53,8 +60,8 @@ Placement
 - Global placement (timing driven, density 0.55) took 13 s, placement with port buffers (2,354) and
   repair 12 s.
 - After repair: utilization 47.4%, threshold voltages RVT 82.2%, LVT 10.8%, SLVT 7.0%.
-- The worst paths run inside the engines, about 17 gates deep, from the state memory read or the node
-  register to stage 3 of the node step::
+- The worst paths of the first placement ran inside the engines, about 17 gates deep, from the
+  state memory read or the node register to stage 3 of the node step::
 
     35.5 ps  engines[2].u_engine.u_state.u_macro -> engines[2].u_engine.u_step.continue3
     35.7 ps  engines[3].u_engine.node[161] -> engines[3].u_engine.u_step.external_total3[10]
@@ -64,21 +71,27 @@ Placement
 The early sign-off run on the global placement passed lock, placement (taps), exceptions,
 constrained and sdc in about 5 minutes.
 
-Trial global route
-------------------
+Clock tree and routing
+----------------------
 
-A global route of the placed design, run by hand and not yet a stage of the flow, took 4 s. It
-left 1,513 gcell edges over their capacity, reduced by a quarter for the detailed router, by 1,806
-tracks in all, though every such edge still had free tracks. The crowded edges lie over the two root
-tables between y = 80 and 140 um, where the pass-through bus and the lookups cross the column.
-Over the macros only M6 runs east to west, and the via stacks that feed the macros from the M7 straps
-take part of it. The pass-through pins and stages will be spread over a taller band next.
+- The clock tree took 11 s. Its setup skew on clk_core reads 188 ps, between a register at 290 ps
+  of latency and a clock gate at 117 ps.
+- Global routing left 1,570 edges over the reduced capacity by 1,903 tracks, all with free tracks.
+  The crowded edges lie over the two root tables between y = 80 and 140 um, where the pass-through
+  bus and the lookups cross the column: over the macros only M6 runs east to west, and the via
+  stacks that feed the macros from the M7 straps take part of it.
+- The first detailed route left 1,357 violations, all at the pins of the four context memories at
+  the east edge: shorts and spacing on M4 against the memories' supply bars, 48 nm behind their
+  pins. An M5 track crossed each of those pins, and the router reached past the pin. The floorplan
+  now moves each memory column by whole sites until its pins lie between two M5 tracks, as the
+  western ones already did, and the route then ended with no violation in 12 s.
+- Extracted timing after routing met setup by 53.2 ps, and hold missed by 6.7 ps. One repair round
+  on the routed database put in 1,745 hold buffers (margin 10 ps) and routed again with no
+  violation: setup +53.2 ps, hold +10.1 ps.
 
 Not done or not checked
 -----------------------
 
-- The clock tree stage has run once outside the table (SS and FF, propagated clocks): worst setup
-  slack +28.0 ps, worst hold slack +10.1 ps, no negative slack, 57,518 cells. The SRAM clock pins
-  still sit on the tree builder's own macro branches, and the 50 ps of SRAM hold is not yet
-  judged with extracted wires.
+- The SRAM clock pins still sit on the tree builder's own macro branches. No sign-off timing,
+  antenna, DRC deck or IR run has been made on the routed layout.
 - Scan chains are not stitched. Each scan input takes its flop's data input until then.

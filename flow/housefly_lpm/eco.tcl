@@ -3,8 +3,7 @@ load_stage route
 read_constraints 1
 
 # ROUTED PARASITICS
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $kit_rcx_rules
+read_spef $flow_dir/route.spef
 report_stage_timing eco_start
 
 # REPAIR ROUND
@@ -20,3 +19,11 @@ detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top
 check_supply_connections
 finish_checks eco
 save_stage eco
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef $flow_dir/eco.spef
+read_spef $flow_dir/eco.spef
+report_stage_timing eco
+report_cells eco

@@ -80,6 +80,19 @@ set context_height [microns [[$db findMaster $context_macro] getHeight]]
 set pair_height [expr {2 * $context_height + 2.16}]
 set west_quadrant_x [expr {$core_x0 + ceil(($column_edge + 2.16 - $core_x0) / $site_width) * $site_width}]
 set east_quadrant_x [expr {$core_x0 + floor(($core_x1 - 2.16 - $context_width - $core_x0) / $site_width) * $site_width}]
+# The signal pins are 24 nm wide on the M4 edge of the macro, with supply bars 48 nm behind them.
+# Where an M5 track crossed a pin, the router reached past it into the bars, so each column moves
+# by whole sites until its pins lie between two M5 tracks.
+proc pins_between_tracks {pin_x} {
+    set phase [expr {(round($pin_x * 1000) - 12) % 48}]
+    expr {$phase > 0 && $phase < 24}
+}
+while {![pins_between_tracks [expr {$west_quadrant_x + $context_width - 0.024}]]} {
+    set west_quadrant_x [expr {$west_quadrant_x + $site_width}]
+}
+while {![pins_between_tracks $east_quadrant_x]} {
+    set east_quadrant_x [expr {$east_quadrant_x - $site_width}]
+}
 set pair_bottom(south) $macro_step
 set pair_bottom(north_east) [expr {floor(($core_y1 - 1.08 - $pair_height) / $macro_step) * $macro_step}]
 set pair_bottom(north_west) [expr {floor((0.75 * $die_height - $pair_height / 2) / $macro_step) * $macro_step}]

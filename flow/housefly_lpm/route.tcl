@@ -19,6 +19,9 @@ finish_checks route
 save_stage route
 
 # EXTRACTED TIMING
+# The kit has one set of extraction rules, which serves both corners.
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef $flow_dir/route.spef
+read_spef $flow_dir/route.spef
 report_stage_timing route
