@@ -17,7 +17,7 @@ Stage reached          WNS ps   TNS ps   hold    overflow  DRC    cells        a
 =====================  =======  =======  ======  ========  =====  ===========  ============
 synthesis              +2       0        --      --        --     45,684       6,941 + 9,021
 global placement       -8.9     -28.6    -7.3    --        --     --           --
-placement and repair   +41.1    0        --      --        --     53,560       8,632 + 9,021
+placement and repair   +41.1    0        --      --        --     53,560       8,620 + 9,021
 clock tree             +29.0    0        +10.1   --        --     56,756       --
 detailed route         +53.2    0        -6.7    1,570     0      56,756       --
 routed repair round    +53.2    0        +10.1   --        0      58,501       9,078 + 9,021
@@ -59,14 +59,14 @@ Placement
 
 - Global placement (timing driven, density 0.55) took 13 s, placement with port buffers (2,354) and
   repair 12 s.
-- After repair: utilization 47.4%, threshold voltages RVT 82.2%, LVT 10.8%, SLVT 7.0%.
-- The worst paths of the first placement ran inside the engines, about 17 gates deep, from the
-  state memory read or the node register to stage 3 of the node step::
+- After repair: utilization 47.3%, threshold voltages RVT 80.8%, LVT 10.8%, SLVT 8.4%.
+- The worst paths run inside the engines, 14 to 15 gates deep, from the state memory read to
+  stage 3 of the node step (with the first floorplan, also from the node register, 17 gates)::
 
-    35.5 ps  engines[2].u_engine.u_state.u_macro -> engines[2].u_engine.u_step.continue3
-    35.7 ps  engines[3].u_engine.node[161] -> engines[3].u_engine.u_step.external_total3[10]
-    37.9 ps  engines[1].u_engine.u_state.u_macro -> engines[1].u_engine.u_step.continue3
-    41.2 ps  engines[1].u_engine.node[0] -> engines[1].u_engine.u_step.internal_total3[4]
+    41.1 ps  engines[3].u_engine.u_state.u_macro -> engines[3].u_engine.u_step.host3
+    41.3 ps  engines[2].u_engine.u_state.u_macro -> engines[2].u_engine.u_step.host3
+    42.7 ps  engines[2].u_engine.u_state.u_macro -> engines[2].u_engine.u_step.candidate3[6]
+    44.0 ps  engines[3].u_engine.u_state.u_macro -> engines[3].u_engine.u_step.continue3
 
 The early sign-off run on the global placement passed lock, placement (taps), exceptions,
 constrained and sdc in about 5 minutes.
