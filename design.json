@@ -21,24 +21,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "clk_cfg", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_housefly_lpm",
-    "files": ["tb/tb_housefly_lpm.sv"],
+    "files": [
+      "tb/tb_housefly_lpm.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/lpm_model.py",
-  "macros": ["fakeram7_2048x39", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/housefly_lpm/config.mk", "sdc": ["constraints/housefly_lpm_func.sdc"]},
-  "goal": {"figure": "bench_steps_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A configurable Classification Engine for Polymorphous Chip Architecture"]}
+  "flow": {
+    "config": "flow/housefly_lpm/setup.tcl",
+    "sdc": [
+      "constraints/housefly_lpm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_steps_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A configurable Classification Engine for Polymorphous Chip Architecture"
+    ]
+  }
 }
