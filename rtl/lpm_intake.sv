@@ -258,9 +258,16 @@ module lpm_intake #(parameter int ENGINES = 4) (
   always_comb begin
     grant = '0;
     granted = 1'b0;
-    for (int offset = 0; offset < ENGINES; offset++) begin
-      if (!granted && new_ready[(int'(out_engine) + offset) % ENGINES]) begin
-        grant[(int'(out_engine) + offset) % ENGINES] = 1'b1;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (!granted && engine >= int'(out_engine) && new_ready[engine]) begin
+        grant[engine] = 1'b1;
+        granted = 1'b1;
+      end
+    end
+
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (!granted && engine < int'(out_engine) && new_ready[engine]) begin
+        grant[engine] = 1'b1;
         granted = 1'b1;
       end
     end

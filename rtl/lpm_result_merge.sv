@@ -112,11 +112,18 @@ module lpm_result_merge #(parameter int ENGINES = 4) (
   end
 
   always_comb begin
-    grant = last_grant;
+    grant = '0;
     granted = 1'b0;
-    for (int offset = 1; offset <= SOURCES; offset++) begin
-      if (!granted && request[(int'(last_grant) + offset) % SOURCES]) begin
-        grant = 3'((int'(last_grant) + offset) % SOURCES);
+    for (int source = 0; source < SOURCES; source++) begin
+      if (!granted && source > int'(last_grant) && request[source]) begin
+        grant = 3'(source);
+        granted = 1'b1;
+      end
+    end
+
+    for (int source = 0; source < SOURCES; source++) begin
+      if (!granted && source <= int'(last_grant) && request[source]) begin
+        grant = 3'(source);
         granted = 1'b1;
       end
     end
