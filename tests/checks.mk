@@ -1,0 +1,84 @@
+# PROJECT CHECKS
+# Included by the Makefile after its own variables. The netlist checks take the final netlist where
+# it exists, else the placed one.
+include tools/sim.mk
+
+CHECK_DIR := $(BUILD)/checks
+CHECK_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/place.v)
+CHECK_TIMEOUT := 900
+SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.rpt
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
+THRESHOLD_CELLS := $(CHECK_DIR)/cells/threshold_cells.v
+NETLIST_OPTIONS = $(call netlist_options,$(CELL_MODELS))
+ALL_PASSED := '^[0-9]+ passed, 0 failed$$'
+
+.PHONY: xcheck xcheck-netlist xcheck-damaged scan-shift scan-shift-damaged check-netlist-present
+
+$(THRESHOLD_CELLS): tests/netlist/threshold_cells.py $(CELL_MODELS)
+	python3 tests/netlist/threshold_cells.py $@ $(CELL_MODELS)
+
+check-netlist-present:
+	@test -f $(CHECK_NETLIST) || { echo "no netlist $(CHECK_NETLIST)"; exit 1; }
+	@echo "netlist $(CHECK_NETLIST)"
+
+# FOUR-STATE RESET CHECK
+xcheck:
+	@mkdir -p $(CHECK_DIR)/xcheck
+	set -o pipefail; timeout $(CHECK_TIMEOUT) $(call sim_command,tests/xcheck/rtl.f,tb_xcheck) 2>&1 \
+		| tee $(CHECK_DIR)/xcheck/rtl.log
+	@grep -Eq $(ALL_PASSED) $(CHECK_DIR)/xcheck/rtl.log
+
+xcheck-netlist: check-netlist-present $(THRESHOLD_CELLS)
+	@mkdir -p $(CHECK_DIR)/xcheck
+	set -o pipefail; timeout $(CHECK_TIMEOUT) $(call sim_command,tests/xcheck/netlist.f,tb_xcheck) \
+		$(NETLIST_OPTIONS) $(CHECK_NETLIST) 2>&1 | tee $(CHECK_DIR)/xcheck/netlist.log
+	@grep -Eq $(ALL_PASSED) $(CHECK_DIR)/xcheck/netlist.log
+
+# The RTL check on a copy whose result output register has lost its reset, which has to fail.
+XCHECK_DAMAGED := $(CHECK_DIR)/xcheck_damaged
+
+xcheck-damaged:
+	rm -rf $(XCHECK_DAMAGED)
+	mkdir -p $(XCHECK_DAMAGED)
+	cp -r rtl $(XCHECK_DAMAGED)/rtl
+	sed -i "/^      out_valid <= 1'b0;$$/d" $(XCHECK_DAMAGED)/rtl/lpm_result_merge.sv
+	! cmp -s rtl/lpm_result_merge.sv $(XCHECK_DAMAGED)/rtl/lpm_result_merge.sv
+	sed 's#^rtl/#$(XCHECK_DAMAGED)/rtl/#' tests/xcheck/rtl.f > $(XCHECK_DAMAGED)/rtl.f
+	! timeout $(CHECK_TIMEOUT) $(call sim_command,$(XCHECK_DAMAGED)/rtl.f,tb_xcheck) \
+		> $(XCHECK_DAMAGED)/rtl.log 2>&1
+	grep 'ERROR.*res_valid unknown' $(XCHECK_DAMAGED)/rtl.log
+	@echo "the check failed on the damaged copy, as it must"
+
+# SCAN SHIFT
+# scan_run NETLIST OUT_DIR: trace the chains and shift through them. The judge reads the trace and
+# the bench's verdicts, so a simulation that stops early fails every chain that it left unjudged.
+define scan_run
+python3 tests/scan/scan_chains.py trace $(1) $(SCAN_REPORT) $(2)
+timeout $(CHECK_TIMEOUT) $(call sim_command,tests/scan/netlist.f,tb_scan_shift) -f $(2)/chains.f \
+	$(NETLIST_OPTIONS) $(1) > $(2)/shift.log 2>&1 || true
+endef
+
+scan-shift: check-netlist-present $(THRESHOLD_CELLS)
+	$(call scan_run,$(CHECK_NETLIST),$(CHECK_DIR)/scan)
+	python3 tests/scan/scan_chains.py judge $(CHECK_DIR)/scan $(CHECK_DIR)/scan/shift.log
+
+# The same check on two copies of the netlist, one with the scan inputs of two flops swapped and one
+# with a flop held out of shift. Each has to fail on some chains and pass on the others.
+SCAN_DAMAGED := $(CHECK_DIR)/scan_damaged
+
+scan-shift-damaged: check-netlist-present $(THRESHOLD_CELLS)
+	rm -rf $(SCAN_DAMAGED)
+	python3 tests/scan/break_chain.py swap $(CHECK_NETLIST) $(SCAN_DAMAGED)/swap.v
+	$(call scan_run,$(SCAN_DAMAGED)/swap.v,$(SCAN_DAMAGED)/swap)
+	! python3 tests/scan/scan_chains.py judge $(SCAN_DAMAGED)/swap $(SCAN_DAMAGED)/swap/shift.log \
+		> $(SCAN_DAMAGED)/swap/judge.log
+	grep FAIL $(SCAN_DAMAGED)/swap/judge.log
+	grep -q ': pass,' $(SCAN_DAMAGED)/swap/judge.log
+	python3 tests/scan/break_chain.py hold $(CHECK_NETLIST) $(SCAN_DAMAGED)/hold.v
+	$(call scan_run,$(SCAN_DAMAGED)/hold.v,$(SCAN_DAMAGED)/hold)
+	! python3 tests/scan/scan_chains.py judge $(SCAN_DAMAGED)/hold $(SCAN_DAMAGED)/hold/shift.log \
+		> $(SCAN_DAMAGED)/hold/judge.log
+	grep FAIL $(SCAN_DAMAGED)/hold/judge.log
+	grep -q ': pass,' $(SCAN_DAMAGED)/hold/judge.log
+	@echo "the check failed on both damaged copies, as it must"
