@@ -156,7 +156,7 @@ While a domain is in reset, no port of that domain accepts a transfer: ``lkp_rea
 Reset of ``clk_core`` alone
 ---------------------------
 
-Every context is freed and every lookup in flight is lost. Registers return to their reset values and counters to zero. Root memory keeps its contents. For 256 cycles after the reset ends (the drain window), ``lkp_ready`` stays low and ``chN_rsp_ready`` is high. Every response in that window finds no waiting context and is dropped and counted. The fabric must answer every request that it took before the reset within that window.
+Every context is freed and every lookup in flight is lost. Registers return to their reset values and counters to zero. Root memory keeps its contents. For 256 cycles after the reset ends (the drain window), ``lkp_ready`` stays low. The channels keep taking responses at their normal rate, at most one a cycle for each engine, so ``chN_rsp_ready`` can fall for a few cycles when several channels answer one engine. Every response in that window finds no waiting context and is dropped and counted. The fabric must answer every request that it took before the reset within that window.
 
 A control transfer that is waiting when the reset ends is carried out then. The core half of the handshake (its acknowledge and read-data registers) is cleared by the reset only once the synchronized ``cfg_req`` is low, so every four-phase cycle completes once, with stable data.
 
