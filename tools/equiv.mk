@@ -1,0 +1,15 @@
+# EQUIVALENCE
+# Included by the Makefile after its own variables. The hints come from the synthesis run that made
+# NETLIST, and the placed netlist is compared.
+EQUIVALENCE := tclsh tools/equiv.tcl
+EQUIV_NETLIST := $(FLOW_DIR)/place.v
+EQUIV_HINTS := $(dir $(NETLIST))hints
+
+.PHONY: equiv equiv-damaged
+
+equiv: $(FLOW_DIR)/place.odb $(NETLIST) $(RTL_FILES)
+	KIT_DIR=$(KIT_DIR) $(EQUIVALENCE) $(EQUIV_NETLIST) $(FLOW_DIR)/equiv $(EQUIV_HINTS)
+
+# The same check on a copy with one gate changed, which has to end as not equivalent.
+equiv-damaged: $(FLOW_DIR)/place.odb $(NETLIST) $(RTL_FILES)
+	KIT_DIR=$(KIT_DIR) $(EQUIVALENCE) --damaged $(EQUIV_NETLIST) $(FLOW_DIR)/equiv_damaged $(EQUIV_HINTS)

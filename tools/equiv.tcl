@@ -1,0 +1,162 @@
+# tclsh tools/equiv.tcl ?--damaged? ?NETLIST? ?WORK_DIR? ?HINTS_DIR?
+package require json
+
+set damaged 0
+if {[lindex $argv 0] eq "--damaged"} {
+    set damaged 1
+    set argv [lrange $argv 1 end]
+}
+lassign $argv netlist work_dir hints_dir
+if {$netlist eq ""} { set netlist build/flow/place.v }
+if {$work_dir eq ""} { set work_dir build/flow/equiv }
+if {$hints_dir eq ""} { set hints_dir build/flow/synth/hints }
+set kit_dir build/kit
+if {[info exists env(KIT_DIR)] && $env(KIT_DIR) ne ""} { set kit_dir $env(KIT_DIR) }
+
+proc fail {message} {
+    puts stderr "equiv: FAIL: $message"
+    exit 1
+}
+
+proc read_text {path} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc write_text {path text} {
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+cd [file dirname [file dirname [file normalize [info script]]]]
+
+foreach tool {gatesyn eqcheck} {
+    if {[auto_execok $tool] eq ""} { fail "$tool is not on PATH" }
+}
+foreach path [list design.json $netlist $hints_dir/hints.lec $kit_dir/kit.tcl] {
+    if {![file exists $path]} { fail "$path is missing" }
+}
+
+# DESIGN
+set design [json::json2dict [read_text design.json]]
+set top [dict get $design top]
+set rtl_files [dict get $design files]
+set scan_ports {scan_out}
+
+source $kit_dir/kit.tcl
+set cell_libraries $kit_libs(SS)
+set clock_gate_cell ICGx1_ASAP7_75t_R
+if {[catch {exec zgrep -l -E "cell *\\( *$clock_gate_cell *\\)" {*}$cell_libraries} clock_gate_libraries]} {
+    fail "no library of the kit holds $clock_gate_cell"
+}
+
+# WORK FOLDER
+# The checker refuses a path through a symbolic link and inputs in its own folder, so it runs in
+# the resolved folder with its inputs in in/.
+set work_dir [file normalize $work_dir]
+set build_dir [file dirname [file normalize build/equiv]]
+if {[string first $build_dir/ $work_dir/] != 0 || $work_dir eq $build_dir} {
+    fail "the work folder $work_dir is not inside $build_dir"
+}
+set input_dir $work_dir/in
+file delete -force $work_dir
+file mkdir $input_dir
+
+# REFERENCE
+set reference_command [list gatesyn ref --top $top -o $input_dir/ref.v --findings $input_dir/ref.findings]
+foreach library [concat $clock_gate_libraries $kit_macro_libs] {
+    lappend reference_command --lib $library
+}
+foreach port $scan_ports {
+    lappend reference_command --remove-port $port
+}
+if {[catch {exec {*}$reference_command {*}$rtl_files >@ stdout 2>@ stderr}]} {
+    fail "the reference was not written"
+}
+
+# NETLIST COPY
+set text [read_text $netlist]
+if {![regexp -indices "module\\s+$top\\s*\\(" $text header_start]} {
+    fail "$netlist has no module $top"
+}
+set header_end [string first ");" $text [lindex $header_start 1]]
+set header [string range $text [lindex $header_start 0] $header_end]
+foreach port $scan_ports {
+    set leading [string map [list PORT $port] {\mPORT\M\s*,\s*}]
+    set trailing [string map [list PORT $port] {\s*,\s*\mPORT\M}]
+    if {![regsub $leading $header "" header] && ![regsub $trailing $header "" header]} {
+        fail "$port is not in the port list of $netlist"
+    }
+}
+set text [string replace $text [lindex $header_start 0] $header_end $header]
+foreach port $scan_ports {
+    set declaration [string map [list PORT $port] {^(\s*)output(\s+\[[^\]]*\])?\s+PORT\s*;}]
+    if {![regsub -line $declaration $text "\\1wire\\2 $port;" text]} {
+        fail "$port is not declared as an output in $netlist"
+    }
+}
+
+# One AND2 of the netlist becomes an OR2 with the same pins, and the check has to find it.
+if {$damaged} {
+    if {![regexp {\m(AND2x2_ASAP7_75t_\w+)\s+(\S+)} $text -> cell instance]} {
+        fail "$netlist has no AND2x2 to change"
+    }
+    regsub {\mAND2x2_(ASAP7_75t_\w+)} $text {OR2x2_\1} text
+    puts "equiv: instance $instance changed from $cell to OR2x2"
+}
+write_text $input_dir/net.v $text
+
+file copy $hints_dir $input_dir/hints
+
+# JOB
+set threads 4
+set budget_seconds 900
+set libraries [lmap library [concat $cell_libraries $kit_macro_libs] { format {'%s'} $library }]
+write_text $work_dir/job.yaml [join [list \
+    "input_paths:" \
+    "  - \['in/ref.v', 'in/ref.v.boxes'\]" \
+    "  - \['in/net.v', 'in/ref.v.boxes'\]" \
+    "verilog_design1_top: '$top'" \
+    "verilog_design2_top: '$top'" \
+    "liberty_files: \[[join $libraries {, }]\]" \
+    "mode: replace" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: \['clk_core', 'clk_cfg'\]" \
+    "constants: {scan_en: 0}" \
+    "control_rule: off" \
+    "hints: \['in/hints'\]" \
+    "threads: $threads" \
+    "budget_wall_s: $budget_seconds" \
+    "report_json: 'report.json'" \
+    "log_file: 'eqcheck.log'" \
+    ""] \n]
+
+# PROOF
+# A hang past the budget ends by the timeout, which is a failure like any other lack of an answer.
+cd $work_dir
+set start [clock milliseconds]
+set status [catch {exec timeout [expr {$budget_seconds + 300}] eqcheck --config job.yaml >@ stdout 2>@ stderr}]
+set code 0
+if {$status} {
+    set code -1
+    if {[lindex $::errorCode 0] eq "CHILDSTATUS"} {
+        set code [lindex $::errorCode 2]
+    }
+}
+set seconds [format %.0f [expr {([clock milliseconds] - $start) / 1000.0}]]
+
+if {$damaged} {
+    if {$code == 1} {
+        puts "equiv: the damaged netlist was found not equivalent in $seconds s, as it must be"
+        exit 0
+    }
+    fail "the damaged netlist gave exit $code instead of 1 (not equivalent) after $seconds s"
+}
+if {$code != 0} {
+    fail "$netlist is not proved equal to the RTL (exit $code) after $seconds s, see $work_dir"
+}
+puts "equiv: PASS: $netlist equals the RTL, proved in $seconds s"
