@@ -50,11 +50,26 @@
       "tb/tb_housefly_lpm.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
+    "data": [
+      "tests/cases/nodes.hex",
+      "tests/cases/roots.hex",
+      "tests/cases/lookups.hex"
+    ],
+    "seconds": 10,
     "plusargs": [
-      "+test=smoke"
-    ]
+      "+test=smoke",
+      "+test=lookups",
+      "+test=control",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_read",
+      "+test=stale",
+      "+test=backpressure",
+      "+test=finite_buffer",
+      "+test=mixed",
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/lpm_model.py",
