@@ -3,6 +3,7 @@
 
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
+LAYOUT_OPTIONS := tools/layout_options.tcl
 
 # SYNTHESIS
 # synth_command OUT_DIR
@@ -14,5 +15,5 @@ endef
 # layout_command SCRIPT, with the stage's variables in front
 define layout_command
 FLOW_KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS) FLOW_SDC="$(SDC_FUNC)" \
-FLOW_NETLIST=$(NETLIST) $(LAYOUT) -exit $(1)
+FLOW_NETLIST=$(NETLIST) FLOW_TOOL_OPTIONS=$(LAYOUT_OPTIONS) $(LAYOUT) -exit $(1)
 endef
