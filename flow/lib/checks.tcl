@@ -186,3 +186,66 @@ proc check_supply_connections {{floorplanning 0}} {
         }
     }
 }
+
+# ROUTED LAYOUT
+# Lines of a router report that start an entry. A report that is missing counts as a fault, since the
+# router writes one, empty or not.
+proc count_report_entries {path marker} {
+    if {![file exists $path]} {
+        check_fault "the report $path is missing"
+        return -1
+    }
+    set count 0
+    set channel [open $path r]
+    while {[gets $channel line] >= 0} {
+        if {[string first $marker $line] >= 0} {
+            incr count
+        }
+    }
+    close $channel
+    return $count
+}
+
+# Violations that the detailed router left (when it wrote drc_file), antenna violations by the
+# technology's rules (ASAP7 has none, so none can be found), and the layout tool's own wiring
+# checks, if the tool options give any.
+proc check_routed_layout {stage drc_file} {
+    if {$drc_file ne ""} {
+        set violations [count_report_entries $drc_file "violation type:"]
+        puts "$stage: $violations violations left by the detailed router"
+        if {$violations > 0} {
+            check_fault "$stage: the detailed router left $violations violations, see $drc_file"
+        }
+    }
+    set antennas [check_antennas -report_file $::report_dir/${stage}_antennas.rpt]
+    puts "$stage: $antennas antenna violations"
+    if {$antennas} {
+        check_fault "$stage: $antennas antenna violations"
+    }
+    tool_route_checks $stage
+}
+
+# FILL
+# Every site of every row holds a cell once the fillers are in: the cells of the rows then cover
+# exactly the area of the rows.
+proc check_rows_filled {} {
+    set row_area 0
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        incr row_area [expr {[$box dx] * [$box dy]}]
+    }
+    set cell_area 0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            incr cell_area [expr {[$master getWidth] * [$master getHeight]}]
+        }
+    }
+    set site [[lindex [[block] getRows] 0] getSite]
+    set gap [expr {double($row_area - $cell_area) / ([$site getWidth] * [$site getHeight])}]
+    if {abs($gap) >= 1} {
+        check_fault [format "rows are not filled: %.0f sites left over" $gap]
+    } else {
+        puts "fill: every row site holds a cell"
+    }
+}

@@ -23,11 +23,21 @@ proc read_constraints {{tree_built 0}} {
     if {$tree_built} {
         set_propagated_clock [all_clocks]
     }
+
+    # The layout times the shift paths too. scan_en is left free of its case analysis, so that its net
+    # gets a buffer tree and each link from a flop into the next one's scan input gets hold repair. Its
+    # budget counts from the registers' mean clock arrival, as the ports' do.
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
     source $::kit_setrc
 
     # The platform's clock wire value is that of thin layers, and the tree goes on M5 and up.
     set_wire_rc -clock -layer M5
     set_routing_layers -signal $::kit_signal_layers -clock $::kit_clock_layers
+
+    # A quarter of every layer is held back for the detailed router, in the placer's view of the
+    # routes as in global routing.
+    set_global_routing_layer_adjustment $::kit_signal_layers 0.25
 }
 
 # QUERIES ON THE DATABASE
@@ -89,7 +99,8 @@ proc report_stage_timing {name} {
     puts "$name: worst setup slack [format %.1f $worst] ps, total negative slack [format %.1f $total] ps"
 }
 
-# Cells by kind and threshold voltage, area and utilization of the core.
+# Cells by kind and threshold voltage, area and utilization of the core. Taps count in the area,
+# fill cells in neither.
 proc report_cells {name} {
     set counts {}
     set area 0.0
@@ -107,6 +118,10 @@ proc report_cells {name} {
         if {[string match TAPCELL* $cell]} {
             dict incr counts tap
             set area [expr {$area + $size}]
+            continue
+        }
+        if {[regexp {^(FILLER|DECAP)} $cell]} {
+            dict incr counts fill
             continue
         }
         incr total
@@ -132,7 +147,7 @@ proc report_cells {name} {
     set directory $::report_dir/$name
     file mkdir $directory
     set channel [open $directory/cells.rpt w]
-    puts $channel "cells [format %d $total] (taps and macros apart)"
+    puts $channel "cells [format %d $total] (taps, fill and macros apart)"
     foreach key [lsort [dict keys $counts]] {
         set share [expr {100.0 * [dict get $counts $key] / max($total, 1)}]
         puts $channel [format "%-12s %7d %6.1f%%" $key [dict get $counts $key] $share]
@@ -181,4 +196,43 @@ proc ports_in_order {patterns} {
         }
     }
     return $ordered
+}
+
+# STRAP TRACK SHARE
+# Tracks of a layer that its supply straps take, as {taken tracks percent}. A track counts as taken
+# when a wire of the least width on it would come closer to a strap than the spacing that a wide wire
+# asks (72 nm on M6 and M7). Via pads and other short shapes are no straps.
+proc strap_track_share {layer_name} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set grid [[block] findTrackGrid $layer]
+    set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+    set reach [dbu [expr {0.072 + [microns [$layer getWidth]] / 2}]]
+    set intervals {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[[block] findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} {
+                    continue
+                }
+                set low [expr {$vertical ? [$box xMin] : [$box yMin]}]
+                set high [expr {$vertical ? [$box xMax] : [$box yMax]}]
+                set length [expr {$vertical ? [$box dy] : [$box dx]}]
+                if {$length > 10 * ($high - $low)} {
+                    lappend intervals [list [expr {$low - $reach}] [expr {$high + $reach}]]
+                }
+            }
+        }
+    }
+    set taken 0
+    foreach track $tracks {
+        foreach interval $intervals {
+            lassign $interval low high
+            if {$track > $low && $track < $high} {
+                incr taken
+                break
+            }
+        }
+    }
+    list $taken [llength $tracks] [expr {100.0 * $taken / [llength $tracks]}]
 }

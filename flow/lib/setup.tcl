@@ -14,7 +14,7 @@ foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
     read_lef $lef
 }
 # Placement times the slow corner alone. From the clock tree on, FLOW_CORNERS adds the fast one for
-# hold. The SRAMs have one view, which serves every corner.
+# hold, and a report can name any one corner. The SRAMs have one view, which serves every corner.
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "SS"}]
 if {[llength $corners] > 1} {
     define_corners {*}$corners
@@ -24,12 +24,22 @@ if {[llength $corners] > 1} {
         }
     }
 } else {
-    foreach lib [concat $kit_libs(SS) $kit_macro_libs] {
+    foreach lib [concat $kit_libs($corners) $kit_macro_libs] {
         read_liberty $lib
     }
+}
+
+# OPTIONS OF THE LAYOUT TOOL
+# Options and checks that only the team's layout tool has are kept with its commands, in the file
+# that FLOW_TOOL_OPTIONS names. Without it every list and check is empty.
+array set tool_options {clock_tree {}}
+proc tool_route_checks {stage} {}
+if {[info exists ::env(FLOW_TOOL_OPTIONS)]} {
+    source $::env(FLOW_TOOL_OPTIONS)
 }
 
 # PROCEDURES
 set flow_lib [file dirname [file normalize [info script]]]
 source $flow_lib/common.tcl
 source $flow_lib/checks.tcl
+source $flow_lib/scan.tcl
