@@ -9,8 +9,11 @@ if {$step eq "global"} {
     read_constraints
 
     # The cells fill about a quarter of the free core, so the target density spreads them over
-    # somewhat more than half of it.
-    global_placement -timing_driven -density 0.55 -random_seed 1
+    # somewhat more than half of it. Cells swell where the routes would take over 90% of the
+    # adjusted capacity: without that, a gcell edge in the engine region ended a track over it.
+    global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 \
+        -density 0.55 -random_seed 1
+    source $block_dir/scan.tcl
 
     estimate_parasitics -placement
     report_stage_timing global_place

@@ -6,9 +6,13 @@ set block_dir flow/housefly_lpm
 # CELLS
 # The layout keeps the synthesis bars but frees the scan flops, which it places itself.
 set tap_cell TAPCELL_ASAP7_75t_L
+set filler_cells [lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {set cell ${cell}_ASAP7_75t_*}]
 set layout_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 set_dont_use $layout_dont_use
 
 # FLOORPLAN NAMES
 set root_macro fakeram7_2048x39
 set context_macro fakeregfile_128x64
+
+# SCAN
+set scan_chain_count 16
