@@ -72,9 +72,10 @@ foreach inst [instances_of_master $root_macro] {
 # CONTEXT MEMORIES
 # Each engine's key and state memories stand at the outer side of its quadrant, pins facing the
 # engine: engines 0 and 2 against the root column, 1 and 3 against the east edge. Engines 0 and 1
-# are north, 2 and 3 south, with the key memory nearer the die edge. The pair of engine 0 is centred
-# in its quadrant, so that rows run from the control port corner to the east over it and the M6
-# straps there join the grid of the root column to the rest.
+# are north, 2 and 3 south, with the key memory nearer the die edge. The pair of engine 0 ends about
+# 12 um below the core's north edge, so that rows run from the control port corner to the east above
+# it and the M6 straps there join the grid of the root column to the rest. Its lower end bounds the
+# first pass-through column.
 set context_width [microns [[$db findMaster $context_macro] getWidth]]
 set context_height [microns [[$db findMaster $context_macro] getHeight]]
 set pair_height [expr {2 * $context_height + 2.16}]
@@ -95,7 +96,7 @@ while {![pins_between_tracks $east_quadrant_x]} {
 }
 set pair_bottom(south) $macro_step
 set pair_bottom(north_east) [expr {floor(($core_y1 - 1.08 - $pair_height) / $macro_step) * $macro_step}]
-set pair_bottom(north_west) [expr {floor((0.75 * $die_height - $pair_height / 2) / $macro_step) * $macro_step}]
+set pair_bottom(north_west) [expr {floor(($core_y1 - 12.0 - $pair_height) / $macro_step) * $macro_step}]
 foreach inst [instances_of_master $context_macro] {
     if {![regexp {engines\\?\[(\d+)\\?\]\.u_engine\.u_(key|state)\.} [$inst getName] -> engine kind]} {
         error "floorplan: [$inst getName] is not a context memory of an engine"
@@ -190,8 +191,10 @@ puts "scan: $swapped flops swapped for their scan twins"
 # PASS-THROUGH STAGES
 # The two register stages of the header bus sit in columns at the east edge of the root column and
 # in the east quadrants, level with the pass-through pins, so that no hop is longer than about 75 um.
-set bus_low [expr {0.36 * $die_height}]
-set bus_high [expr {0.58 * $die_height}]
+# The first column fills the gap between the west memory pairs (72.5 to 138.2 um), and the pins span
+# the same band, so that the bus crosses the root tables straight on M6.
+set bus_low [expr {0.335 * $die_height}]
+set bus_high [expr {0.615 * $die_height}]
 set stage_columns [list stage_one [expr {$column_edge + 2.16}] stage_two [expr {$die_width - 34}]]
 foreach {stage x} $stage_columns {
     set region [odb::dbRegion_create [block] $stage]

@@ -42,46 +42,69 @@ add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch {0.08 0.08}
 
 pdngen
 
-# STRAP TRACK SHARE
-# A track counts as taken when a wire of the least width on it would come closer to a strap than the
-# spacing that a wide wire asks (72 nm on M6 and M7).
-set tech [ord::get_db_tech]
-set wide_spacing 0.072
-set share_report [open $report_dir/strap_share.rpt w]
-foreach layer_name {M6 M7} {
-    set layer [$tech findLayer $layer_name]
-    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-    set grid [[block] findTrackGrid $layer]
-    set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
-    set reach [dbu [expr {$wide_spacing + [microns [$layer getWidth]] / 2}]]
-    set intervals {}
-    foreach net_name {VDD VSS} {
-        foreach swire [[[block] findNet $net_name] getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box getTechLayer] ne $layer || [$box isVia]} {
-                    continue
-                }
-                set low [expr {$vertical ? [$box xMin] : [$box yMin]}]
-                set high [expr {$vertical ? [$box xMax] : [$box yMax]}]
-                set length [expr {$vertical ? [$box dy] : [$box dx]}]
-                if {$length > 10 * ($high - $low)} {
-                    lappend intervals [list [expr {$low - $reach}] [expr {$high + $reach}]]
-                }
+# STACKS OVER THE ROOT TABLES
+# M6 is the only horizontal layer over the root tables, where the pass-through bus and the lookups
+# cross the column, and the stacks from every M4 supply bar up to the M7 straps take about half of
+# its tracks. Only every sixteenth bar keeps its stacks, about 14 a strap, which is ample for 6 mA.
+set stack_step 16
+set root_boxes [lmap inst [instances_of_master $root_macro] {$inst getBBox}]
+foreach net_name {VDD VSS} {
+    set stacks {}
+    foreach swire [[[block] findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set centre [$box getViaXY]
+            } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+                set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            } else {
+                continue
             }
+            dict lappend stacks $centre $box
         }
     }
-    set taken 0
-    foreach track $tracks {
-        foreach interval $intervals {
-            lassign $interval low high
-            if {$track > $low && $track < $high} {
-                incr taken
+    set columns {}
+    dict for {centre boxes} $stacks {
+        lassign $centre x y
+        set over_root 0
+        foreach root $root_boxes {
+            if {$x > [$root xMin] && $x < [$root xMax] && $y > [$root yMin] && $y < [$root yMax]} {
+                set over_root 1
+            }
+        }
+        if {!$over_root} {
+            continue
+        }
+        foreach box $boxes {
+            if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "M4"} {
+                dict lappend columns $x [list $y $boxes]
                 break
             }
         }
     }
-    set share [expr {100.0 * $taken / [llength $tracks]}]
-    set line [format "strap share %s: %d of %d tracks, %.1f%%" $layer_name $taken [llength $tracks] $share]
+    set kept 0
+    set removed 0
+    dict for {x entries} $columns {
+        set index 0
+        foreach entry [lsort -integer -index 0 $entries] {
+            if {$index % $stack_step} {
+                foreach box [lindex $entry 1] {
+                    odb::dbSBox_destroy $box
+                }
+                incr removed
+            } else {
+                incr kept
+            }
+            incr index
+        }
+    }
+    puts "stacks over the root tables on $net_name: $kept kept, $removed removed"
+}
+
+# STRAP TRACK SHARE
+set share_report [open $report_dir/strap_share.rpt w]
+foreach layer_name {M6 M7} {
+    lassign [strap_track_share $layer_name] taken tracks share
+    set line [format "strap share %s: %d of %d tracks, %.1f%%" $layer_name $taken $tracks $share]
     puts $line
     puts $share_report $line
     if {$share > 25.0} {

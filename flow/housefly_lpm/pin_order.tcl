@@ -12,12 +12,12 @@ set pin_pitch {M4 0.096 M5 0.096 M6 0.192 M7 0.192}
 set pin_rows {
     {west  {0.10 * $die_height} {0.14 * $die_height} {M4 M6} {scan_in[*] scan_out[*]}}
     {west  {0.18 * $die_height} {0.30 * $die_height} {M4 M6} {lkp_valid lkp_ready lkp_family lkp_tag[*] lkp_addr[*]}}
-    {west  {0.36 * $die_height} {0.58 * $die_height} {M4 M6} {pt_in_ctrl[*] pt_in_data[*]}}
+    {west  {0.335 * $die_height} {0.615 * $die_height} {M4 M6} {pt_in_ctrl[*] pt_in_data[*]}}
     {west  {0.63 * $die_height} {0.65 * $die_height} {M4 M6} {scan_en rst_core_n clk_core}}
     {west  {0.86 * $die_height} {0.94 * $die_height} {M4 M6} {clk_cfg rst_cfg_n cfg_req cfg_write cfg_ack cfg_addr[*] cfg_wdata[*] cfg_rdata[*]}}
 
-    {east  {0.36 * $die_height} {0.58 * $die_height} {M4 M6} {pt_out_ctrl[*] pt_out_data[*]}}
-    {east  {0.60 * $die_height} {0.64 * $die_height} {M4 M6} {res_valid res_ready res_tag[*] res_index[*]}}
+    {east  {0.335 * $die_height} {0.615 * $die_height} {M4 M6} {pt_out_ctrl[*] pt_out_data[*]}}
+    {east  {0.635 * $die_height} {0.665 * $die_height} {M4 M6} {res_valid res_ready res_tag[*] res_index[*]}}
 
     {north {$engine_centre - 38} {$engine_centre} {M5 M7} {ch0_req_valid ch0_req_ready ch0_req_tag[*] ch0_req_addr[*] ch0_rsp_valid ch0_rsp_ready ch0_rsp_tag[*] ch0_rsp_data[*]}}
     {north {$engine_centre} {$engine_centre + 38} {M5 M7} {ch1_rsp_data[*] ch1_rsp_tag[*] ch1_rsp_valid ch1_rsp_ready ch1_req_valid ch1_req_ready ch1_req_tag[*] ch1_req_addr[*]}}
