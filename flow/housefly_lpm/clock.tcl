@@ -2,13 +2,210 @@ source flow/housefly_lpm/setup.tcl
 load_stage place
 read_constraints
 
+# MEMORY CLOCK PINS
+# The tree builder gives the ten memories a branch of their own, which in the trial clocked them up to
+# 170 ps before the registers. Their clock pins leave the clock before the tree is built, and join the
+# register tree afterwards.
+set db [ord::get_db]
+set memory_pins {}
+foreach inst [macros] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+            dict set memory_pins $iterm [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+}
+
 # CLOCK TREES
 # Clock wires are estimated on M5 (see read_constraints), and the tree takes LVT buffers, as the
-# flops do.
+# flops do. The slew aim at SS leaves room under the 60 ps that the clock pins may see at TT.
+set_max_transition -clock_path 50 [all_clocks]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable
+    -sink_clustering_enable {*}$tool_options(clock_tree)
 detailed_placement
+estimate_parasitics -placement
+
+# MEMORIES ON THE REGISTER TREE
+# Each memory clock pin gets a strong buffer beside it (the pins take 25 fF each), driven by a small
+# tap at an inner net of the ungated tree. The tap adds 0.5 fF to that net and carries the long wire
+# itself, so the registers below the net keep their arrival. The pin is to switch 50 ps before the
+# mean of the registers of its clock: the read data gains that time, and the inputs need few hold
+# buffers.
+proc behind_gate {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        return 1
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+        return 0
+    }
+    behind_gate [[$inst findITerm A] getNet]
+}
+
+proc pin_arrival {inst pin} {
+    get_property [get_pins [$inst getName]/$pin] arrival_max_rise
+}
+
+set register_mean {}
+foreach clock {clk_core clk_cfg} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match SDF* [get_property [get_property $pin instance] ref_name]]} {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    dict set register_mean $clock [expr {$total / $count}]
+}
+
+# Inner nets drive tree buffers alone.
+set tree_nets {}
+foreach inst [[block] getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [behind_gate $net]} {
+        continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                set points {}
+                break
+            }
+            lappend points [[$iterm getInst] getLocation]
+        }
+    }
+    if {[llength $points]} {
+        lappend tree_nets [list $net [pin_arrival $inst Y] $points]
+    }
+}
+
+set memory_taps {}
+dict for {pin old_net} $memory_pins {
+    set index [llength $memory_taps]
+    set driver [odb::dbInst_create [block] [$db findMaster BUFx12f_ASAP7_75t_L] memory_clock_driver_$index]
+    set tap [odb::dbInst_create [block] [$db findMaster BUFx4_ASAP7_75t_L] memory_clock_tap_$index]
+    foreach {cell net_name} [list $driver memory_clock_$index $tap memory_clock_tap_$index] {
+        set net [odb::dbNet_create [block] $net_name]
+        $net setSigType CLOCK
+        [$cell findITerm Y] connect $net
+    }
+    $pin connect [[$driver findITerm Y] getNet]
+    [$driver findITerm A] connect [[$tap findITerm Y] getNet]
+    set box [$pin getBBox]
+    foreach cell [list $driver $tap] {
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+    }
+    lappend memory_taps [list [$pin getInst] $pin $tap $driver [clock_root $old_net]]
+}
+global_connect
+detailed_placement
+
+# A first guess of the arrival through a net counts 65 ps for the tap and the driver and 0.4 ps for
+# each um of wire. The six inner nets whose guesses come nearest the target are then tried in turn,
+# the tap legally placed at the net's nearest buffer, and the one whose timed arrival comes nearest
+# is kept. Later taps and their placement move earlier arrivals a little, so a second round tries
+# again for every pin that ended more than 10 ps from its target.
+proc memory_target {entry} {
+    lassign $entry inst pin tap driver clock
+    expr {[dict get $::register_mean $clock] - 50.0}
+}
+
+proc memory_arrival {entry} {
+    lassign $entry inst pin
+    pin_arrival $inst [[$pin getMTerm] getName]
+}
+
+proc place_memory_tap {entry} {
+    lassign $entry inst pin tap driver clock
+    set target [memory_target $entry]
+    set box [$pin getBBox]
+    set candidates {}
+    foreach candidate $::tree_nets {
+        lassign $candidate net arrival points
+        if {[clock_root $net] ne $clock || $arrival > $target - 30.0 || $arrival < $target - 130.0} {
+            continue
+        }
+        set nearest ""
+        foreach point $points {
+            set distance [expr {abs([lindex $point 0] - [$box xMin]) + abs([lindex $point 1] - [$box yMin])}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $point]
+            }
+        }
+        set guess [expr {$arrival + 65.0 + 0.4 * [microns [lindex $nearest 0]]}]
+        lappend candidates [list $net [expr {abs($guess - $target)}] [lindex $nearest 1]]
+    }
+    set input [$tap findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    set best ""
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 5] {
+        lassign $candidate net guess point
+        $input connect $net
+        $tap setLocation {*}$point
+        detailed_placement
+        estimate_parasitics -placement
+        set error [expr {abs([memory_arrival $entry] - $target)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $net $point]
+        }
+        $input disconnect
+    }
+    if {$best eq ""} {
+        check_fault "no inner $clock tree net reaches [$inst getName] in time"
+        return
+    }
+    $input connect [lindex $best 1]
+    $tap setLocation {*}[lindex $best 2]
+    detailed_placement
+}
+
+foreach entry $memory_taps {
+    place_memory_tap $entry
+}
+estimate_parasitics -placement
+foreach entry $memory_taps {
+    if {abs([memory_arrival $entry] - [memory_target $entry]) > 10.0} {
+        place_memory_tap $entry
+        estimate_parasitics -placement
+    }
+}
+
+set memory_report [open $report_dir/memory_clocks.rpt w]
+foreach entry $memory_taps {
+    lassign $entry inst pin tap driver clock
+    if {[[$tap findITerm A] getNet] eq "NULL"} {
+        continue
+    }
+    set mean [dict get $register_mean $clock]
+    set reached [pin_arrival $inst [[$pin getMTerm] getName]]
+    set line [format "%-40s tap on %-24s arrives at %6.1f ps, %5.1f ps before the register mean of %s" \
+        [$inst getName]/[[$pin getMTerm] getName] [[[$tap findITerm A] getNet] getName] $reached [expr {$mean - $reached}] $clock]
+    puts $memory_report $line
+    puts $line
+    if {abs($mean - 50.0 - $reached) > 25.0} {
+        check_fault "the clock of [$inst getName] arrives [format %.1f [expr {$mean - $reached}]] ps before its registers, not 25 to 75"
+    }
+    foreach cell [list $tap $driver] {
+        $cell setDoNotTouch 1
+        [[$cell findITerm Y] getNet] setDoNotTouch 1
+    }
+}
+close $memory_report
 
 # PORT BUDGETS AFTER THE TREE
 read_constraints 1
