@@ -8,13 +8,22 @@ report_stage_timing eco_start
 
 # REPAIR ROUND
 # Repairs go in between incremental global routes, and the detailed router then mends only the
-# nets that changed.
+# nets that changed. Hold is repaired at FF with 10 ps in hand for the difference between this
+# extraction and sign-off's.
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
+
+# FILL
+# Every row is filled before this last route, so that the router sees the decap cells' M1. Decaps
+# take the long gaps, which keeps the count of fill cells down, and the taps stay where they are.
+filler_placement $filler_cells
+global_connect
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+set drc_file $report_dir/eco_drc.rpt
+detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7
+check_routed_layout eco $drc_file
 
 check_supply_connections
 finish_checks eco

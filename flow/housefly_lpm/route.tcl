@@ -3,14 +3,25 @@ load_stage clock
 read_constraints 1
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment $kit_signal_layers 0.25
-global_route -congestion_report_file $report_dir/global_route_congestion.rpt
+# Any gcell edge over the capacity that the layer adjustment leaves (see read_constraints) counts as
+# overflow and stops the flow before detailed routing. The router writes the report only when some
+# edge is over, so it starts as an empty file.
+set congestion_file $report_dir/global_route_congestion.rpt
+close [open $congestion_file w]
+global_route -congestion_report_file $congestion_file -allow_congestion
+set overflow [count_report_entries $congestion_file "violation type:"]
+puts "global route: $overflow gcell edges over the adjusted capacity"
+if {$overflow} {
+    check_fault "global route: $overflow gcell edges over the adjusted capacity, see $congestion_file"
+    finish_checks route
+}
 estimate_parasitics -global_routing
 report_stage_timing global_route
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-check_wiring
+set drc_file $report_dir/route_drc.rpt
+detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7
+check_routed_layout route $drc_file
 
 check_supply_connections
 finish_checks route
