@@ -20,7 +20,8 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
 include tools/flow.mk
 
-.PHONY: all kit synth floorplan pdn global-place place clock route eco picture power-sources \
+.PHONY: all kit synth floorplan pdn global-place place clock route eco final gds measure clock-report \
+	picture final-picture power-sources \
 	check-stack check-floorplan check-placed early ci ci-flow ci-signoff clean-flow FORCE
 
 all: place picture power-sources
@@ -72,8 +73,9 @@ place: $(FLOW_DIR)/place.odb
 clock: $(FLOW_DIR)/clock.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
+final: $(FLOW_DIR)/final.odb
 
-LAYOUT_COMMON := $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(SDC_FUNC) $(KIT_DIR)/kit.tcl
+LAYOUT_COMMON := $(FLOW_LIB) $(BLOCK_DIR)/setup.tcl $(SDC_FUNC) $(KIT_DIR)/kit.tcl $(LAYOUT_OPTIONS)
 
 $(FLOW_DIR)/floorplan.sum: $(NETLIST) FORCE
 	$(call input_sum,$(LAYOUT_COMMON) $(NETLIST) $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pin_order.tcl)
@@ -82,7 +84,7 @@ $(FLOW_DIR)/pdn.sum: $(FLOW_DIR)/floorplan.odb FORCE
 	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/floorplan.def $(BLOCK_DIR)/pdn.tcl)
 
 $(FLOW_DIR)/global_place.sum: $(FLOW_DIR)/pdn.odb FORCE
-	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/pdn.def $(BLOCK_DIR)/place.tcl)
+	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/pdn.def $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/scan.tcl)
 
 $(FLOW_DIR)/place.sum: $(FLOW_DIR)/global_place.odb FORCE
 	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/global_place.def $(BLOCK_DIR)/place.tcl)
@@ -95,6 +97,9 @@ $(FLOW_DIR)/route.sum: $(FLOW_DIR)/clock.odb FORCE
 
 $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/route.odb FORCE
 	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/route.def $(BLOCK_DIR)/eco.tcl)
+
+$(FLOW_DIR)/final.sum: $(FLOW_DIR)/eco.odb FORCE
+	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/eco.def $(BLOCK_DIR)/final.tcl)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sum
 	@mkdir -p $(LOG_DIR)
@@ -119,6 +124,9 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sum
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sum
 	FLOW_CORNERS="SS FF" $(call layout_command,$(BLOCK_DIR)/eco.tcl) 2>&1 | tee $(LOG_DIR)/eco.log
 
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sum
+	FLOW_CORNERS="SS FF" $(call layout_command,$(BLOCK_DIR)/final.tcl) 2>&1 | tee $(LOG_DIR)/final.log
+
 # CHECKS AND VIEWS
 check-floorplan: $(FLOW_DIR)/global_place.odb
 	$(call layout_command,flow/check_floorplan.tcl) 2>&1 | tee $(LOG_DIR)/check_floorplan.log
@@ -133,10 +141,56 @@ $(FLOW_DIR)/power_sources.toml: $(FLOW_DIR)/pdn.odb flow/power_sources.tcl
 	POWER_SOURCES=$@ $(call layout_command,flow/power_sources.tcl) 2>&1 | tee $(LOG_DIR)/power_sources.log
 
 picture: $(FLOW_DIR)/place.png
+final-picture: $(FLOW_DIR)/final.png
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_KIT_DIR=$(KIT_DIR) PICTURE_DEF=$(FLOW_DIR)/place.def \
 		PICTURE_PNG=$(abspath $@) openroad -gui -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTES=1 PICTURE_WIDTH=800 FLOW_KIT_DIR=$(KIT_DIR) \
+		PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath $@) openroad -gui -exit flow/picture.tcl \
+		> $(LOG_DIR)/final_picture.log 2>&1
+
+# GDS
+# KLayout streams the final DEF with the derived layer map and merges the cells' layouts.
+PYTHON := $(or $(PYTHON_EXE),python3)
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/stream_gds.py $(KIT_DIR)/kit.tcl
+	$(PYTHON) flow/stream_gds.py $(KIT_DIR) $(FLOW_DIR)/final.def $@ $(DESIGN) 2>&1 | tee $(LOG_DIR)/gds.log
+
+# MEASUREMENTS
+# Targets that the sign-off command does not measure, each script on the final database or GDS with
+# a MEASURE line. Every script runs; the target fails if any of them failed.
+CORNERS := SS TT FF
+MEASURE_SCRIPTS := slvt_share utilization strap_share
+
+clock-report: $(FLOW_DIR)/final.odb
+	@failed=0; for corner in $(CORNERS); do \
+		FLOW_CORNERS=$$corner $(call layout_command,flow/clock_report.tcl) > $(LOG_DIR)/clock_$$corner.log 2>&1 \
+			|| failed=1; \
+		grep -h "^clock \|^  \|^MEASURE" $(LOG_DIR)/clock_$$corner.log; \
+	done; exit $$failed
+
+measure: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+	@failed=0; \
+	for script in $(MEASURE_SCRIPTS); do \
+		$(call layout_command,flow/measure/$$script.tcl) > $(LOG_DIR)/measure_$$script.log 2>&1 || failed=1; \
+	done; \
+	CHECK_LEGAL=1 CHECK_DEF=$(FLOW_DIR)/final.def $(call layout_command,flow/check_floorplan.tcl) \
+		> $(LOG_DIR)/measure_pins.log 2>&1 || failed=1; \
+	$(PYTHON) flow/measure/gds_layers.py $(FLOW_DIR)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(KIT_DIR)/asap7_m7.lyt > $(LOG_DIR)/measure_gds_layers.log 2>&1 || failed=1; \
+	for corner in $(CORNERS); do \
+		FLOW_CORNERS=$$corner $(call layout_command,flow/clock_report.tcl) > $(LOG_DIR)/clock_$$corner.log 2>&1 \
+			|| failed=1; \
+	done; \
+	grep -h "^MEASURE" $(foreach script,$(MEASURE_SCRIPTS) pins gds_layers,$(LOG_DIR)/measure_$(script).log) \
+		$(foreach corner,$(CORNERS),$(LOG_DIR)/clock_$(corner).log) | tee $(FLOW_DIR)/reports/measure.rpt; \
+	if [ $$failed -ne 0 ]; then echo "measure: some target failed or a script did not run; see $(LOG_DIR)"; fi; \
+	exit $$failed
 
 early: $(FLOW_DIR)/global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/global_place.def
@@ -149,7 +203,7 @@ ci-flow: $(FLOW_DIR)/global_place.odb check-stack check-floorplan
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench
 
-ci: ci-flow early ci-signoff
+ci: ci-flow equiv early ci-signoff
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(KIT_DIR)

@@ -1,6 +1,8 @@
 # Holds a placed layout and the flow's settings to the floorplan and scan targets of the plan. It
-# reads CHECK_DEF (by default the global placement) and ends with an error on any fault.
+# reads CHECK_DEF (by default the global placement), prints a MEASURE line for each pin rule and
+# ends with an error on any fault.
 source $::env(FLOW_KIT_DIR)/kit.tcl
+source flow/lib/common.tcl
 set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(FLOW_DIR)/global_place.def"}]
 read_lef $kit_tech_lef
 foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
@@ -41,6 +43,9 @@ set macros {}
 set flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
     if {[$master isBlock]} {
@@ -145,7 +150,14 @@ if {[info exists ::env(CHECK_LEGAL)]} {
 
 # PINS
 # Sides by interface, layers by side, and the north and south rows within about 75 um of the
-# engine region's centre.
+# engine region's centre. Then each row of the pin order: its ports on its edge and layers, inside
+# its span and in its order. Each rule counts the ports that break it.
+array set pin_faults {sides 0 layers 0 pitch 0 span 0 order 0}
+proc pin_fault {rule text} {
+    incr ::pin_faults($rule)
+    fault $text
+}
+
 set sides {
     lkp_ west pt_in_ west cfg_ west clk_ west rst_ west scan_ west
     res_ east pt_out_ east
@@ -154,6 +166,7 @@ set sides {
 set layers_of {west {M4 M6} east {M4 M6} north {M5 M7} south {M5 M7}}
 set pitch_of {M4 0.096 M5 0.096 M6 0.192 M7 0.192}
 set along {}
+set pin_place {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -168,7 +181,7 @@ foreach bterm [$block getBTerms] {
     }
     set pins [$bterm getBPins]
     if {$side eq "" || ![llength $pins]} {
-        fault "port $name has no side or no pin"
+        pin_fault sides "port $name has no side or no pin"
         continue
     }
     set box [lindex [[lindex $pins 0] getBoxes] 0]
@@ -179,13 +192,14 @@ foreach bterm [$block getBTerms] {
     if {[$box yMin] <= [$die yMin]} { lappend at south }
     if {[$box yMax] >= [$die yMax]} { lappend at north }
     if {$at ne $side} {
-        fault "port $name is on the [join $at /] edge, not $side"
+        pin_fault sides "port $name is on the [join $at /] edge, not $side"
     }
     if {$layer ni [dict get $layers_of $side]} {
-        fault "port $name is on $layer, not on [dict get $layers_of $side]"
+        pin_fault layers "port $name is on $layer, not on [dict get $layers_of $side]"
     }
     set position [expr {$side in {west east} ? [um [expr {([$box yMin] + [$box yMax]) / 2}]] : [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
     dict lappend along $side,$layer $position
+    dict set pin_place $name [list $at $layer $position]
 }
 dict for {key positions} $along {
     lassign [split $key ,] side layer
@@ -195,7 +209,7 @@ dict for {key positions} $along {
         set closest [expr {min($closest, $high - $low)}]
     }
     if {$closest < [dict get $pitch_of $layer] - 0.001} {
-        fault [format "pins on the %s edge on %s stand %.3f um apart, under %.3f" $side $layer $closest [dict get $pitch_of $layer]]
+        pin_fault pitch [format "pins on the %s edge on %s stand %.3f um apart, under %.3f" $side $layer $closest [dict get $pitch_of $layer]]
     }
 }
 foreach side {north south} {
@@ -204,16 +218,48 @@ foreach side {north south} {
     set high [lindex $positions end]
     set middle [expr {($low + $high) / 2}]
     if {$high - $low > 80 || abs($middle - $engine_centre) > 5} {
-        fault [format "%s pins span %.1f to %.1f um, not about 75 um centred at %.1f" $side $low $high $engine_centre]
+        pin_fault span [format "%s pins span %.1f to %.1f um, not about 75 um centred at %.1f" $side $low $high $engine_centre]
     } else {
         pass [format "%s pins span %.1f um centred at %.1f um" $side [expr {$high - $low}] $middle]
     }
 }
-pass "pin sides, layers and pitch checked"
+
+# A pin may stand up to a pitch of its layer beyond the ends of its row.
+source flow/housefly_lpm/pin_order.tcl
+foreach row $pin_rows {
+    lassign $row edge start_text end_text row_layers patterns
+    set start [expr $start_text]
+    set end [expr $end_text]
+    set previous -1e9
+    foreach port [ports_in_order $patterns] {
+        if {![dict exists $pin_place $port]} {
+            continue
+        }
+        lassign [dict get $pin_place $port] at layer position
+        if {$at ne $edge} {
+            pin_fault sides "port $port is on the [join $at /] edge, not on the $edge edge of its row"
+        }
+        if {$layer ni $row_layers} {
+            pin_fault layers "port $port is on $layer, not on its row's [join $row_layers { or }]"
+        }
+        set slack [dict get $pitch_of $layer]
+        if {$position < $start - $slack || $position > $end + $slack} {
+            pin_fault span [format "port %s stands at %.3f um, outside its row from %.1f to %.1f um" $port $position $start $end]
+        }
+        if {$position <= $previous} {
+            pin_fault order [format "port %s stands at %.3f um, not after the port before it at %.3f um" $port $position $previous]
+        }
+        set previous $position
+    }
+}
+foreach rule {sides layers pitch span order} {
+    puts "MEASURE pin_$rule $pin_faults($rule) 0 [expr {$pin_faults($rule) ? "FAIL" : "PASS"}]"
+}
+pass "pin sides, layers, pitch, span and order checked"
 
 # SCAN
 # Every flop is a scan flop. A scan input counts as stitched when a scan flop's output or a scan_in
-# port drives it.
+# port drives it, directly or through buffers and inverters.
 set plain 0
 set stitched 0
 foreach inst $flops {
@@ -222,7 +268,13 @@ foreach inst $flops {
         continue
     }
     set net [[$inst findITerm SI] getNet]
-    set driver [$net getFirstOutput]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
     if {$driver ne "NULL" && [string match SDF* [[[$driver getInst] getMaster] getName]]} {
         incr stitched
     } elseif {[llength [lsearch -all -glob [lmap bterm [$net getBTerms] {$bterm getName}] scan_in*]]} {
