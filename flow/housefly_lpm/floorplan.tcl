@@ -193,8 +193,8 @@ puts "scan: $swapped flops swapped for their scan twins"
 # in the east quadrants, level with the pass-through pins, so that no hop is longer than about 75 um.
 # The first column fills the gap between the west memory pairs (72.5 to 138.2 um), and the pins span
 # the same band, so that the bus crosses the root tables straight on M6.
-set bus_low [expr {0.335 * $die_height}]
-set bus_high [expr {0.615 * $die_height}]
+set bus_low [expr {[lindex $passthru_band 0] * $die_height}]
+set bus_high [expr {[lindex $passthru_band 1] * $die_height}]
 set stage_columns [list stage_one [expr {$column_edge + 2.16}] stage_two [expr {$die_width - 34}]]
 foreach {stage x} $stage_columns {
     set region [odb::dbRegion_create [block] $stage]

@@ -42,12 +42,18 @@ add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch {0.08 0.08}
 
 pdngen
 
-# STACKS OVER THE ROOT TABLES
-# M6 is the only horizontal layer over the root tables, where the pass-through bus and the lookups
-# cross the column, and the stacks from every M4 supply bar up to the M7 straps take about half of
-# its tracks. Only every sixteenth bar keeps its stacks, about 14 a strap, which is ample for 6 mA.
-set stack_step 16
-set root_boxes [lmap inst [instances_of_master $root_macro] {$inst getBBox}]
+# STACKS OVER THE MEMORIES
+# M6 is the only horizontal layer over the memories, and stacks from every M4 supply bar up to the M7
+# straps take about half of its tracks. The pass-through bus crosses the root tables on M6 in its
+# band, so no stack stands there; elsewhere every eighth bar of a root table keeps its stacks, about
+# 17 a strap for 6 mA. A context memory has a fifth of the bars and less traffic above it: it keeps
+# every second one.
+set stack_steps [list $root_macro 8 $context_macro 2]
+set die_height [microns [[[block] getDieArea] dy]]
+set band_low [dbu [expr {[lindex $passthru_band 0] * $die_height}]]
+set band_high [dbu [expr {[lindex $passthru_band 1] * $die_height}]]
+set memory_boxes [lmap inst [macros] {list [$inst getBBox] [dict get $stack_steps [[$inst getMaster] getName]] \
+    [expr {[[$inst getMaster] getName] eq $root_macro}]}]
 foreach net_name {VDD VSS} {
     set stacks {}
     foreach swire [[[block] findNet $net_name] getSWires] {
@@ -65,28 +71,32 @@ foreach net_name {VDD VSS} {
     set columns {}
     dict for {centre boxes} $stacks {
         lassign $centre x y
-        set over_root 0
-        foreach root $root_boxes {
-            if {$x > [$root xMin] && $x < [$root xMax] && $y > [$root yMin] && $y < [$root yMax]} {
-                set over_root 1
+        set step 0
+        foreach memory $memory_boxes {
+            lassign $memory box memory_step root
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                set step [expr {$root && $y > $band_low && $y < $band_high ? 0 : $memory_step}]
+                set over_memory 1
             }
         }
-        if {!$over_root} {
+        if {![info exists over_memory]} {
             continue
         }
+        unset over_memory
         foreach box $boxes {
             if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "M4"} {
-                dict lappend columns $x [list $y $boxes]
+                dict lappend columns [list $x $step] [list $y $boxes]
                 break
             }
         }
     }
     set kept 0
     set removed 0
-    dict for {x entries} $columns {
+    dict for {column entries} $columns {
+        set step [lindex $column 1]
         set index 0
         foreach entry [lsort -integer -index 0 $entries] {
-            if {$index % $stack_step} {
+            if {!$step || $index % $step} {
                 foreach box [lindex $entry 1] {
                     odb::dbSBox_destroy $box
                 }
@@ -97,7 +107,7 @@ foreach net_name {VDD VSS} {
             incr index
         }
     }
-    puts "stacks over the root tables on $net_name: $kept kept, $removed removed"
+    puts "stacks over the memories on $net_name: $kept kept, $removed removed"
 }
 
 # STRAP TRACK SHARE

@@ -14,5 +14,9 @@ set_dont_use $layout_dont_use
 set root_macro fakeram7_2048x39
 set context_macro fakeregfile_128x64
 
+# The pass-through band, in shares of the die height: its pins (see pin_order.tcl), its two stage
+# columns and the stretch of the root tables that it crosses.
+set passthru_band {0.335 0.615}
+
 # SCAN
 set scan_chain_count 16
