@@ -32,6 +32,19 @@ read_constraints
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
+
+# Timing repair may take a port buffer out again and leave logic at the pin, which sign-off
+# refuses. The net between each port and its buffer is kept as it is from here on.
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    if {[string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+
 repair_design
 detailed_placement
 repair_timing -setup -repair_tns 100
