@@ -47,3 +47,49 @@ How each check works:
 The damaged root table also moved its outline over rows, so the floorplan check reported 625 rows
 in a keep-out and the engine region centre at 106.2 um. The scan and layer checks passed on that
 input, as they should.
+
+Checks of the routed layout and the measurements
+------------------------------------------------
+
+The first full pass added checks to the layout stages and the measurement scripts of ``make
+measure``. Each was given one damaged input in ``build/scratch/damaged``, made from the final
+database, DEF or GDS of that pass, or was seen to fail in one of its runs. Every damaged run ended
+with exit status 1.
+
+=====================================  ================================================================
+Damage                                 What the check printed
+=====================================  ================================================================
+one shape added on M8 (80/0) to a      ``M8 (80/0): 1 shapes``
+copy of the final GDS, GDS layer       ``MEASURE gds_shapes_above_m7 1 0 FAIL``
+check
+every LVT and RVT cell swapped for     ``MEASURE slvt_share_pct 99.9 25 FAIL``
+its SLVT twin, SLVT share
+12,000 SDFHx4 cells added, utilization ``MEASURE utilization_pct 63.5 40-60 FAIL``
+M7 straps added every 0.384 um over    ``M7: straps take 1458 of 2680 tracks, 54.4%``
+the die, strap share                   ``MEASURE strap_share_pct 54.4 25 FAIL``
+pt_in_data[3] and [5] swapped and      ``FAIL: port pt_in_data[4] stands at 77.776 um, not after the
+ch0_req_valid moved 28 um west in the  port before it at 77.964 um``
+final DEF, floorplan check             ``FAIL: port ch0_req_valid stands at 50.004 um, outside its row
+                                       from 78.4 to 116.4 um``
+                                       ``MEASURE pin_span 2 0 FAIL``, ``MEASURE pin_order 2 0 FAIL``
+the driver of one leaf clock net of    ``MEASURE clock_skew_clk_core_SS 96.8 60 FAIL``
+46 flops made a BUFx2, clock report
+the scan input of a clk_cfg flop       ``FLOW CHECK: scan chain 10 breaks after 1 flops: 2 successors``
+taken from a clk_core flop, chain      ``FLOW CHECK: scan chain 15 breaks after 71 flops: 0 successors``
+report                                 ``FLOW CHECK: scan chains hold 12303 flops of 13243``
+one flop moved 0.216 um on the routed  59 entries counted in the router's report, which the routed
+layout, router's check only            check stops on
+25 filler cells removed, fill check    ``FLOW CHECK: rows are not filled: 37 sites left over``
+=====================================  ================================================================
+
+Seen to fail in the runs themselves:
+
+- Global route overflow: ``FLOW CHECK: global route: 8 gcell edges over the adjusted capacity``,
+  and in later runs 6, 4, 9 and 2 (see *Root column congestion*).
+- A report that the router did not write: ``FLOW CHECK: the report
+  build/flow/reports/global_route_congestion.rpt is missing``, when the router had no edge to
+  report. The route stage now starts that report as an empty file.
+- The memory clock window, while it was 30 to 70 ps: ``FLOW CHECK: the clock of
+  engines\[0\].u_engine.u_state.u_macro arrives 29.8 ps before its registers, not 30 to 70``.
+
+The antenna check cannot fail on this kit, which has no antenna rules.

@@ -9,8 +9,10 @@ with wires estimated from the placement; from the clock tree on, SS and FF with 
 and after routing with wires extracted by the derived rules. The SRAM figures rest on
 typical-only views, so they are estimates.
 
-Run table
----------
+Figures by stage
+----------------
+
+These rows stand in the table of all runs too (*Runs*).
 
 =====================  =======  =======  ======  ========  =====  ===========  ============
 Stage reached          WNS ps   TNS ps   hold    overflow  DRC    cells        area um2

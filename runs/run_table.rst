@@ -1,0 +1,37 @@
+Runs
+====
+
+One row for each stage that a run reached. Setup is at SS and hold at FF, both with the 5% derates,
+10% on the SRAMs and the SDC's uncertainty; until the clock tree, hold is read with ideal clocks.
+Wires are estimated from the placement up to the clock tree, from the global routes at global
+route, and extracted by the derived rules after detailed routing. Overflow counts gcell edges over
+the capacity that the layer adjustment leaves; DRC is the detailed router's count. Cells count
+neither taps, fill nor macros, and area is cell area plus the 9,021 um2 of the ten macros. The
+SRAM figures rest on typical-only views, so all slacks are estimates.
+
+==========================  ==============  =======  =======  ======  ========  ====  ======  =========
+run                         stage           WNS ps   TNS ps   hold    overflow  DRC   cells   area um2
+==========================  ==============  =======  =======  ======  ========  ====  ======  =========
+trial layout                synthesis       0        0        --      --        --    45,684  6,941
+trial layout                global place    -8.9     -28.6    -7.3    --        --    --      --
+trial layout                place, repair   +41.1    0        --      --        --    53,560  8,620
+trial layout                clock tree      +29.0    0        +10.1   --        --    56,756  --
+trial layout                detailed route  +53.2    0        -6.7    1,570     0     56,756  --
+trial layout                repair round    +53.2    0        +10.1   --        0     58,501  9,078
+first full pass             synthesis       0        0        --      --        --    46,134  6,964
+first full pass             global place    -245.2   -2,430   -4.5    --        --    --      --
+first full pass             place, repair   +25.1    0        +20.1   --        --    54,058  8,642
+first full pass             clock tree      +19.4    0        +10.0   --        --    58,147  9,070
+first full pass             global route    +16.5    0        -11.9   0         --    58,147  --
+first full pass             detailed route  +25.7    0        -7.9    --        0     58,147  --
+first full pass             repair, fill    +25.6    0        +10.2   --        0     61,038  9,296
+first full pass             final           +25.6    0        +10.2   --        0     61,038  9,296
+==========================  ==============  =======  =======  ======  ========  ====  ======  =========
+
+Synthesis slack is the synthesis tool's own estimate of the layout. In the first full pass the
+global placement carries the stitched scan chains before any buffering, so the chain ends that
+drive scan_out across the die set its WNS; placement repair buffers them. Records:
+
+- the trial: *Trial layout at 909 ps*,
+- the first full pass: *First full pass to GDS*, with *Root column congestion*, *Scan chains*
+  and *Clock tree* for the decisions it took.
