@@ -101,7 +101,8 @@ Not done or not checked
 -----------------------
 
 - No whole sign-off run. DRC and LVS on the GDS, power, static IR drop, equivalence and the
-  four-state and scan shift simulations of the final netlist have not run.
+  four-state simulation of the final netlist have not run. The scan shift check passed on the
+  final netlist (see *Scan chains*).
 - The configuration still names the trial's files; the final DEF, GDS and netlist are
   ``build/flow/final.def``, ``build/flow/final.gds`` and ``build/flow/final.v``.
 - The static IR drop with the thinned memory stacks is unmeasured (see *Root column congestion*).

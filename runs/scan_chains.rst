@@ -62,10 +62,12 @@ delay of 0 against the registers' mean clock arrival. Two things follow:
 The functional constraints give the scan ports a zero budget on their clocks, and the shift
 constraints 3.0 ns at 10 ns.
 
-Not checked
------------
+Checks and gaps
+---------------
 
-- No scan shift simulation has run on the final netlist.
+- The scan shift check (``make scan-shift``) traced all 13,243 flops into the 16 chains of the final
+  netlist, agreed with the chain report on lengths and polarity, shifted every chain in simulation
+  and ended ``17 passed, 0 failed``. It compares 20 or 21 bits a clk_core chain, not every flop.
 - The early sign-off run now judges the scan ports, since they are driven, and stops on the
   functional mode: ``no [[timing.port]] gives input_ns (the SDC has [0, 0] ns as written at SS)``
   for scan_in[0] to [15], and the same for output_ns of scan_out. The sign-off configuration needs
