@@ -67,7 +67,8 @@
       "+test=backpressure",
       "+test=finite_buffer",
       "+test=mixed",
-      "+test=workload"
+      "+test=workload",
+      "+test=mixed +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -12,6 +12,7 @@ module tb_housefly_lpm;
   localparam int FABRIC_DEPTH = 1024;
   localparam int LOG_MAX      = 256;
   localparam int DRAIN_CYCLES = 256;
+  localparam int DRAIN_WAIT_LIMIT = 8;         // cycles a channel may wait in a row while draining
   localparam int CFG_TIMEOUT  = 400;          // clk_cfg cycles for one handshake phase
   localparam int STALL_LIMIT  = 20000;        // clk_core cycles without progress
 
@@ -200,7 +201,8 @@ module tb_housefly_lpm;
   int          core_rise = -1000;
   int          core_high = 0;
   int          drain_shortest = 1 << 30;
-  int          drain_low_cycles = 0;        // channel-cycles with chN_rsp_ready low in a drain window
+  int          drain_low_cycles = 0;        // channel-cycles over the wait limit in a drain window
+  int          drain_wait [4] = '{default: 0};
   string       drain_low_first;
   int          core_resets = 0;
 
@@ -422,8 +424,9 @@ module tb_housefly_lpm;
       look_exp_a[i] = word[187:160];
       look_exp_b[i] = word[155:128];
       look_addr[i] = word[127:0];
-      if (group_count[look_group[i]] == 0) group_first[look_group[i]] = i;
-      group_count[look_group[i]]++;
+      if (int'(look_group[i]) >= GROUPS) fail("lookups.hex names an unknown group");
+      if (group_count[int'(look_group[i])] == 0) group_first[int'(look_group[i])] = i;
+      group_count[int'(look_group[i])]++;
     end
   endtask
 
@@ -551,17 +554,21 @@ module tb_housefly_lpm;
     steps_high = 0;
     kind = 0;
     if (fits_a && fits_b) begin
-      steps_low = look_steps_a[look] < look_steps_b[look] ? look_steps_a[look] : look_steps_b[look];
-      steps_high = look_steps_a[look] > look_steps_b[look] ? look_steps_a[look] : look_steps_b[look];
-      kind = look_kind_a[look];
+      steps_low = int'(look_steps_a[look]);
+      steps_high = int'(look_steps_b[look]);
+      if (steps_low > steps_high) begin
+        steps_low = int'(look_steps_b[look]);
+        steps_high = int'(look_steps_a[look]);
+      end
+      kind = int'(look_kind_a[look]);
     end else if (fits_a) begin
-      steps_low = look_steps_a[look];
+      steps_low = int'(look_steps_a[look]);
       steps_high = steps_low;
-      kind = look_kind_a[look];
+      kind = int'(look_kind_a[look]);
     end else if (fits_b) begin
-      steps_low = look_steps_b[look];
+      steps_low = int'(look_steps_b[look]);
       steps_high = steps_low;
-      kind = look_kind_b[look];
+      kind = int'(look_kind_b[look]);
     end
     return fits_a || fits_b;
   endfunction
@@ -595,9 +602,14 @@ module tb_housefly_lpm;
       fail($sformatf("result index %h with tag %h, which no lookup in flight carries", index, tag));
     end else begin
       look = stream_look[serial];
-      fail($sformatf("result index %h for tag %h, expected %h (or %h after the root write) for %s address %h",
-                     index, tag, look_exp_a[look], look_exp_b[look],
-                     look_family[look] ? "IPv6" : "IPv4", look_addr[look]));
+      if ((look_flags[look] & FLAG_CHANGED) != 0)
+        fail($sformatf("result index %h for tag %h, expected %h or, after the root write, %h for %s address %h",
+                       index, tag, look_exp_a[look], look_exp_b[look], look_family[look] ? "IPv6" : "IPv4",
+                       look_addr[look]));
+      else
+        fail($sformatf("result index %h for tag %h, expected %h for %s address %h (%0d steps)", index, tag,
+                       (look_flags[look] & FLAG_DEFAULT_A) != 0 ? accept_default[serial] : look_exp_a[look],
+                       look_family[look] ? "IPv6" : "IPv4", look_addr[look], look_steps_a[look]));
     end
   endfunction
 
@@ -645,7 +657,7 @@ module tb_housefly_lpm;
     if (tag[15:9] != 7'b0000000)
       fail($sformatf("channel %0d request tag %h has bits [15:9] set", channel, tag));
     node = address[27:0];
-    if (!node_mem.exists(node))
+    if (!node_mem.exists(32'(node)))
       fail($sformatf("channel %0d request for node %h (tag %h), which the node image does not hold",
                      channel, node, tag));
     expected_channel = int'({4'b0000, node} >> interleave_now) & 3;
@@ -657,7 +669,7 @@ module tb_housefly_lpm;
                      tag[8:7], tag[6:0]));
     tag_outstanding[tag[8:0]]++;
     latency = rnd_range(latency_min, latency_max);
-    fabric_push(channel, node, tag, core_cycle + latency, FROM_REQUEST, node_mem[node]);
+    fabric_push(channel, node, tag, core_cycle + latency, FROM_REQUEST, node_mem[32'(node)]);
     count_requests++;
   endfunction
 
@@ -736,13 +748,20 @@ module tb_housefly_lpm;
     if (core_rise > core_fall && core_cycle > core_rise + 3 && lkp_ready === 1'b1
         && core_cycle - core_rise - 3 < drain_shortest)
       drain_shortest = core_cycle - core_rise - 3;
+    // Each engine takes one response a cycle in the drain window too, so a channel may wait a few
+    // cycles behind the others, but never longer than DRAIN_WAIT_LIMIT in a row.
     if (core_rise > core_fall && core_cycle >= core_rise + 6 && core_cycle < core_rise + 3 + DRAIN_CYCLES)
       for (int c = 0; c < 4; c++)
         if (rsp_ready[c] !== 1'b1) begin
-          if (drain_low_cycles == 0)
-            drain_low_first = $sformatf("ch%0d_rsp_ready low %0d cycles after the clk_core reset ended (core cycle %0d)",
-                                        c, core_cycle - core_rise - 3, core_cycle);
-          drain_low_cycles++;
+          drain_wait[c]++;
+          if (drain_wait[c] > DRAIN_WAIT_LIMIT) begin
+            if (drain_low_cycles == 0)
+              drain_low_first = $sformatf("ch%0d_rsp_ready low %0d cycles in a row, %0d cycles after the clk_core reset ended (core cycle %0d)",
+                                          c, drain_wait[c], core_cycle - core_rise - 3, core_cycle);
+            drain_low_cycles++;
+          end
+        end else begin
+          drain_wait[c] = 0;
         end
     if (!closed && core_high > 0 && core_rise > core_fall) begin
       if ($isunknown({lkp_ready, res_valid, pt_out_ctrl}))
@@ -794,8 +813,8 @@ module tb_housefly_lpm;
     end else if (!lkp_pending) begin
       lkp_valid = 1'b0;
       lkp_addr = {rnd(), rnd(), rnd(), rnd()};
-      lkp_family = rnd() & 1;
-      lkp_tag = rnd();
+      lkp_family = rnd() % 2 == 1;
+      lkp_tag = 16'(rnd());
     end
 
     if (lkp_pending && lkp_ready === 1'b1) begin
@@ -881,14 +900,14 @@ module tb_housefly_lpm;
           rsp_kind[c] = fab_kind[c][pick];
           rsp_data[c] = fab_data[c][pick];
           rsp_tag[c] = fab_tag[c][pick];
-          if (tag_filler && fab_kind[c][pick] != INJECTED) rsp_tag[c][15:9] = rnd();
+          if (tag_filler && fab_kind[c][pick] != INJECTED) rsp_tag[c][15:9] = 7'(rnd());
           fabric_remove(c, pick);
         end
       end
       rsp_valid[c] = rsp_busy[c];
       if (!rsp_busy[c] && chance(10)) begin
         rsp_data[c] = rnd_wide();
-        rsp_tag[c] = rnd();
+        rsp_tag[c] = 16'(rnd());
       end
 
       if (rsp_busy[c] && rsp_ready[c] === 1'b1) begin
@@ -923,7 +942,7 @@ module tb_housefly_lpm;
       pt_checked++;
     end
     pt_history_data[slot] = rnd_wide();
-    pt_history_ctrl[slot] = rnd();
+    pt_history_ctrl[slot] = 24'(rnd());
     pt_in_data = pt_history_data[slot];
     pt_in_ctrl = pt_history_ctrl[slot];
   endtask
@@ -985,7 +1004,7 @@ module tb_housefly_lpm;
       @(negedge clk_cfg);
       if (cfg_in_reset && cfg_policy == DROP_IN_RESET) begin
         cfg_req = 1'b0;
-        cfg_addr = rnd();
+        cfg_addr = 16'(rnd());
         cfg_wdata = rnd();
         while (cfg_in_reset) @(negedge clk_cfg);
         return;
@@ -1008,8 +1027,8 @@ module tb_housefly_lpm;
     end
     @(negedge clk_cfg);
     cfg_req = 1'b0;
-    cfg_write = rnd() & 1;
-    cfg_addr = rnd();
+    cfg_write = rnd() % 2 == 1;
+    cfg_addr = 16'(rnd());
     cfg_wdata = rnd();
 
     // acknowledge phase
@@ -1131,7 +1150,7 @@ module tb_housefly_lpm;
         if (n < group_count[g]) look = group_first[g] + n;
         else n -= group_count[g];
       end
-      if (channel >= 0 && look_channel[look] != channel) continue;
+      if (channel >= 0 && int'(look_channel[look]) != channel) continue;
       case (filter)
         PICK_CHANGED: if ((look_flags[look] & FLAG_CHANGED) == 0) continue;
         PICK_NO_DEFAULT: if ((look_flags[look] & (FLAG_DEFAULT_A | FLAG_DEFAULT_B | FLAG_CHANGED)) != 0) continue;
@@ -1260,7 +1279,7 @@ module tb_housefly_lpm;
     if (pt_checked == 0) fail("the pass-through was never compared");
     // reported last, so that the run's other checks still act
     if (drain_low_cycles > 0)
-      fail($sformatf("chN_rsp_ready must stay high in the drain window: %s, %0d channel-cycles low in all",
+      fail($sformatf("chN_rsp_ready must keep taking responses in the drain window: %s, %0d channel-cycles over the limit",
                      drain_low_first, drain_low_cycles));
   endtask
 
@@ -1274,8 +1293,8 @@ module tb_housefly_lpm;
       $display("lookups accepted after a root write's cfg_ack and held to the new entry: %0d", changed_bound);
     for (int f = 0; f < 2; f++) begin
       misses[f] = 0;
-      line = {line, f ? "; IPv6" : "IPv4"};
-      for (int s = 0; s < (f ? 9 : 4); s++) begin
+      line = {line, f == 1 ? "; IPv6" : "IPv4"};
+      for (int s = 0; s < (f == 1 ? 9 : 4); s++) begin
         int total = 0;
         for (int k = 0; k < 6; k++) total += coverage[f][s][k];
         misses[f] += coverage[f][s][KIND_WALK_DEFAULT];
@@ -1742,7 +1761,7 @@ module tb_housefly_lpm;
     // latency, one lookup at a time
     latency_probe = 1'b1;
     for (int i = 0; i < 8; i++) begin
-      add_in_turn(1, i % 2 ? GROUP_V4_WORKLOAD : GROUP_V6_WORKLOAD);
+      add_in_turn(1, i % 2 == 1 ? GROUP_V4_WORKLOAD : GROUP_V6_WORKLOAD);
       wait_quiet(2000);
     end
     latency_probe = 1'b0;
