@@ -96,7 +96,7 @@ dict for {pin old_net} $memory_pins {
     set index [llength $memory_taps]
     set driver [odb::dbInst_create [block] [$db findMaster BUFx12f_ASAP7_75t_L] memory_clock_driver_$index]
     set tap [odb::dbInst_create [block] [$db findMaster BUFx4_ASAP7_75t_L] memory_clock_tap_$index]
-    foreach {cell net_name} [list $driver memory_clock_$index $tap memory_clock_tap_$index] {
+    foreach {cell net_name} [list $driver memory_clock_$index $tap memory_clock_feed_$index] {
         set net [odb::dbNet_create [block] $net_name]
         $net setSigType CLOCK
         [$cell findITerm Y] connect $net
