@@ -19,6 +19,8 @@ BLOCK_DIR := flow/$(DESIGN)
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
 include tools/flow.mk
+include tools/equiv.mk
+include tests/checks.mk
 
 .PHONY: all kit synth floorplan pdn global-place place clock route eco final gds measure clock-report \
 	picture final-picture power-sources \
