@@ -24,7 +24,7 @@ include tests/checks.mk
 
 .PHONY: all kit synth floorplan pdn global-place place clock route eco final gds measure clock-report \
 	picture final-picture power-sources \
-	check-stack check-floorplan check-placed early ci ci-flow ci-signoff clean-flow FORCE
+	check-stack check-floorplan check-placed early ci ci-model ci-flow ci-signoff signoff clean-flow FORCE
 
 all: place picture power-sources
 
@@ -198,14 +198,29 @@ early: $(FLOW_DIR)/global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/global_place.def
 
 # CONTINUOUS INTEGRATION
-# The flow through global placement, with its own checks, the early sign-off run on that placement,
-# and the sign-off command's lock, design and bench groups.
+# The model's tests, the flow through placement with its own checks, the equivalence check of the
+# placed netlist, the early sign-off run on the global placement, the four-state reset check, and
+# the sign-off command's lock, design, bench and mutants groups.
+ci-model:
+	python3 model/test_model.py
+
 ci-flow: $(FLOW_DIR)/global_place.odb check-stack check-floorplan
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS)
 
-ci: ci-flow equiv early ci-signoff
+ci: ci-model ci-flow equiv early xcheck ci-signoff
+
+# SIGN-OFF
+# Every stage to the GDS, the own checks and the whole sign-off run. All of them run, and the target
+# fails when any of them fails.
+OWN_CHECKS := measure xcheck xcheck-netlist scan-shift
+
+signoff: $(FLOW_DIR)/final.gds
+	failed=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed=1; done; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || failed=1; \
+	exit $$failed
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(KIT_DIR)
