@@ -22,12 +22,12 @@ The plan was reviewed against the requirements before design work, by reading al
      - At least 2,112 crossbar wires cross mid-height, and a 20 um spine has about 546 usable M5 and M7 tracks after the straps.
      - high
      - Only the 311 used node bits and the tag are steered (about 1,320 wires), each engine's mux sits beside its node register, and the channel buses spread as bit slices over the full width.
-     - trial placement and global route with no overflow (runs/)
+     - first full pass: global route with no overflow (runs/ run table)
    * - R3
      - The 120-bit prefix sum in one cycle is about ten adder levels (920 ps), and cycle 3 as first written was about 960 ps.
      - high
      - Node-only group counts and prefix sums take cycles 2 and 3 while the key is read, and cycle 4 holds only the prefix-sum select and one masked group.
-     - placed SS timing of the trial netlist (runs/), ``workload`` (``step_latency_cycles``)
+     - placed SS timing of the trial (+41 ps) and sign-off setup slack of the first full pass, ``workload`` (``step_latency_cycles`` 7)
    * - R4
      - With ``res_ready`` registered, a result is taken twice or the rate halves. The same holds for ``chN_req_ready``.
      - high
@@ -42,42 +42,42 @@ The plan was reviewed against the requirements before design work, by reading al
      - A ``clk_core`` reset during the acknowledge phase clears ``ack`` one to three cycles later, a pulse that the ``clk_cfg`` side may or may not see, with the read data gone.
      - medium
      - The core half of the handshake is cleared by the reset only once the synchronized request is low.
-     - ``reset_core``
+     - ``reset_read``
    * - R7
      - A tag with engine 3 sits at a skid head for good when ENGINES is 3. A response for a queued context steps on old state. A response from before a ``clk_core`` reset reaches a context that a new lookup owns.
      - medium
      - Responses whose engine is ENGINES or more, or whose context is not waiting, are dropped and counted. ``lkp_ready`` stays low for a 256-cycle drain window after the reset.
-     - ``stale``, ``reset_core``
+     - ``stale``, ``reset_core``. The engine-number drop cannot arise with ENGINES = 4 and is not reached by the bench.
    * - R8
      - Every flop took its reset one edge after the synchronizer, so ``lkp_ready`` could accept a lookup that the reset then lost.
      - medium
      - Three-stage reset synchronizer. Port-facing flops are held by stage 2 or 3, the rest by stage 3.
-     - ``reset_core``, ``reset_cfg``
+     - ``reset_core``, ``reset_cfg``, ``reset_read``
    * - R9
      - 1,160 pins an edge at 0.144 um need 167 um, more than the die width.
      - medium
      - Pins on M5 at 0.096 um and on M7 at 0.192 um, about 75 um an edge, centred over the engines.
-     - floorplan check in CI
+     - floorplan check in CI and ``make measure`` on the final layout
    * - R10
      - Pass-through stages at one and two thirds of the width land on the root memories and in the crossbar.
      - medium
      - Stage 1 at about x = 66 um, stage 2 at about x = 140 um, hops of at most 75 um, M6 alone over the macros.
-     - trial placement, ``passthru`` (``passthru_latency_cycles``)
+     - trial placement, ``workload`` (``passthru_latency_cycles``), pass-through compared in every run
    * - R11
      - The unit table summed to 37,300 cells, not 30,000, and a 164 x 213 um die then lands at 49 to 53% utilization.
      - medium
      - Corrected estimate. The outline is set at freeze from the synthesized area, scan and the growth seen in the trial layout.
-     - first synthesis and trial placement cell counts (runs/)
+     - first synthesis and trial placement cell counts (runs/ sizing record)
    * - R12
      - With three engines and subtrees over four channels, a quarter of the walks cross the crossbar and collide.
      - medium
      - Walks go to engine ``c mod ENGINES`` and the rate is stated for subtrees over the first ENGINES channels.
-     - ``workload`` at the chosen ENGINES
+     - ENGINES is 4 (runs/ sizing record), so the case does not arise; ``workload``
    * - R13
      - An IPv4 walk without a match returned the IPv6 default.
      - medium
      - One default register for each family. The IPv6 one also answers addresses outside 2000::/3.
-     - ``basic``
+     - ``lookups``, ``mixed``
    * - R14
      - The intake stalled only for root writes, but the single-port root memory is read by a lookup in every cycle.
      - medium
