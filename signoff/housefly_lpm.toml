@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/housefly_lpm.v"
-def = "build/flow/eco.def"
-gds = "build/flow/final/housefly_lpm.gds"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [platform]
 lef = [
@@ -51,6 +51,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "constant_output"
+names = [
+    "ch*_req_addr[28]", "ch*_req_addr[29]", "ch*_req_addr[30]", "ch*_req_addr[31]", "ch*_req_tag[9]", "ch*_req_tag[10]", "ch*_req_tag[11]", "ch*_req_tag[12]",
+    "ch*_req_tag[13]", "ch*_req_tag[14]", "ch*_req_tag[15]",
+]
+reason = "node addresses carry a 28-bit index under four zero bits, and request tags use bits 8 to 0 only"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "ch*_rsp_data[127]", "ch*_rsp_data[284]", "ch*_rsp_data[285]", "ch*_rsp_data[286]", "ch*_rsp_data[287]", "ch*_rsp_data[316]", "ch*_rsp_data[317]", "ch*_rsp_data[318]",
+    "ch*_rsp_data[319]", "ch*_rsp_data[320]", "ch*_rsp_data[321]", "ch*_rsp_data[322]", "ch*_rsp_data[323]", "ch*_rsp_data[324]", "ch*_rsp_data[325]", "ch*_rsp_data[326]",
+    "ch*_rsp_data[327]", "ch*_rsp_data[328]", "ch*_rsp_data[329]", "ch*_rsp_data[330]", "ch*_rsp_data[331]", "ch*_rsp_data[332]", "ch*_rsp_data[333]", "ch*_rsp_data[334]",
+    "ch*_rsp_data[335]", "ch*_rsp_data[336]", "ch*_rsp_data[337]", "ch*_rsp_data[338]", "ch*_rsp_data[339]", "ch*_rsp_data[340]", "ch*_rsp_data[341]", "ch*_rsp_data[342]",
+    "ch*_rsp_data[343]", "ch*_rsp_data[344]", "ch*_rsp_data[345]", "ch*_rsp_data[346]", "ch*_rsp_data[347]", "ch*_rsp_data[348]", "ch*_rsp_data[349]", "ch*_rsp_data[350]",
+    "ch*_rsp_data[351]", "ch*_rsp_data[352]", "ch*_rsp_data[353]", "ch*_rsp_data[354]", "ch*_rsp_data[355]", "ch*_rsp_data[356]", "ch*_rsp_data[357]", "ch*_rsp_data[358]",
+    "ch*_rsp_data[359]", "ch*_rsp_data[360]", "ch*_rsp_data[361]", "ch*_rsp_data[362]", "ch*_rsp_data[363]", "ch*_rsp_data[364]", "ch*_rsp_data[365]", "ch*_rsp_data[366]",
+    "ch*_rsp_data[367]", "ch*_rsp_data[368]", "ch*_rsp_data[369]", "ch*_rsp_data[370]", "ch*_rsp_data[371]", "ch*_rsp_data[372]", "ch*_rsp_data[373]", "ch*_rsp_data[374]",
+    "ch*_rsp_data[375]", "ch*_rsp_data[376]", "ch*_rsp_data[377]", "ch*_rsp_data[378]", "ch*_rsp_data[379]", "ch*_rsp_data[380]", "ch*_rsp_data[381]", "ch*_rsp_data[382]",
+    "ch*_rsp_data[383]", "ch*_rsp_data[384]", "ch*_rsp_data[385]", "ch*_rsp_data[386]", "ch*_rsp_data[387]", "ch*_rsp_data[388]", "ch*_rsp_data[389]", "ch*_rsp_data[390]",
+    "ch*_rsp_data[391]", "ch*_rsp_data[392]", "ch*_rsp_data[393]", "ch*_rsp_data[394]", "ch*_rsp_data[395]", "ch*_rsp_data[396]", "ch*_rsp_data[397]", "ch*_rsp_data[398]",
+    "ch*_rsp_data[399]", "ch*_rsp_data[400]", "ch*_rsp_data[401]", "ch*_rsp_data[402]", "ch*_rsp_data[403]", "ch*_rsp_data[404]", "ch*_rsp_data[405]", "ch*_rsp_data[406]",
+    "ch*_rsp_data[407]", "ch*_rsp_data[408]", "ch*_rsp_data[409]", "ch*_rsp_data[410]", "ch*_rsp_data[411]", "ch*_rsp_data[412]", "ch*_rsp_data[413]", "ch*_rsp_data[414]",
+    "ch*_rsp_data[415]", "ch*_rsp_data[416]", "ch*_rsp_data[417]", "ch*_rsp_data[418]", "ch*_rsp_data[419]", "ch*_rsp_data[420]", "ch*_rsp_data[421]", "ch*_rsp_data[422]",
+    "ch*_rsp_data[423]", "ch*_rsp_data[424]", "ch*_rsp_data[425]", "ch*_rsp_data[426]", "ch*_rsp_data[427]", "ch*_rsp_data[428]", "ch*_rsp_data[429]", "ch*_rsp_data[430]",
+    "ch*_rsp_data[431]", "ch*_rsp_data[432]", "ch*_rsp_data[433]", "ch*_rsp_data[434]", "ch*_rsp_data[435]", "ch*_rsp_data[436]", "ch*_rsp_data[437]", "ch*_rsp_data[438]",
+    "ch*_rsp_data[439]", "ch*_rsp_data[440]", "ch*_rsp_data[441]", "ch*_rsp_data[442]", "ch*_rsp_data[443]", "ch*_rsp_data[444]", "ch*_rsp_data[445]", "ch*_rsp_data[446]",
+    "ch*_rsp_data[447]", "ch*_rsp_data[448]", "ch*_rsp_data[449]", "ch*_rsp_data[450]", "ch*_rsp_data[451]", "ch*_rsp_data[452]", "ch*_rsp_data[453]", "ch*_rsp_data[454]",
+    "ch*_rsp_data[455]", "ch*_rsp_data[456]", "ch*_rsp_data[457]", "ch*_rsp_data[458]", "ch*_rsp_data[459]", "ch*_rsp_data[460]", "ch*_rsp_data[461]", "ch*_rsp_data[462]",
+    "ch*_rsp_data[463]", "ch*_rsp_data[464]", "ch*_rsp_data[465]", "ch*_rsp_data[466]", "ch*_rsp_data[467]", "ch*_rsp_data[468]", "ch*_rsp_data[469]", "ch*_rsp_data[470]",
+    "ch*_rsp_data[471]", "ch*_rsp_data[472]", "ch*_rsp_data[473]", "ch*_rsp_data[474]", "ch*_rsp_data[475]", "ch*_rsp_data[476]", "ch*_rsp_data[477]", "ch*_rsp_data[478]",
+    "ch*_rsp_data[479]", "ch*_rsp_data[480]", "ch*_rsp_data[481]", "ch*_rsp_data[482]", "ch*_rsp_data[483]", "ch*_rsp_data[484]", "ch*_rsp_data[485]", "ch*_rsp_data[486]",
+    "ch*_rsp_data[487]", "ch*_rsp_data[488]", "ch*_rsp_data[489]", "ch*_rsp_data[490]", "ch*_rsp_data[491]", "ch*_rsp_data[492]", "ch*_rsp_data[493]", "ch*_rsp_data[494]",
+    "ch*_rsp_data[495]", "ch*_rsp_data[496]", "ch*_rsp_data[497]", "ch*_rsp_data[498]", "ch*_rsp_data[499]", "ch*_rsp_data[500]", "ch*_rsp_data[501]", "ch*_rsp_data[502]",
+    "ch*_rsp_data[503]", "ch*_rsp_data[504]", "ch*_rsp_data[505]", "ch*_rsp_data[506]", "ch*_rsp_data[507]", "ch*_rsp_data[508]", "ch*_rsp_data[509]", "ch*_rsp_data[510]",
+    "ch*_rsp_data[511]", "ch*_rsp_tag[9]", "ch*_rsp_tag[10]", "ch*_rsp_tag[11]", "ch*_rsp_tag[12]", "ch*_rsp_tag[13]", "ch*_rsp_tag[14]", "ch*_rsp_tag[15]",
+    "lkp_addr[32]", "lkp_addr[33]", "lkp_addr[34]", "lkp_addr[35]", "lkp_addr[36]", "lkp_addr[37]", "lkp_addr[38]", "lkp_addr[39]",
+    "lkp_addr[40]", "lkp_addr[41]", "lkp_addr[42]", "lkp_addr[43]", "lkp_addr[44]", "lkp_addr[45]", "lkp_addr[46]", "lkp_addr[47]",
+    "lkp_addr[48]", "lkp_addr[49]", "lkp_addr[50]", "lkp_addr[51]", "lkp_addr[52]", "lkp_addr[53]", "lkp_addr[54]", "lkp_addr[55]",
+    "lkp_addr[56]", "lkp_addr[57]", "lkp_addr[58]", "lkp_addr[59]", "lkp_addr[60]", "lkp_addr[61]", "lkp_addr[62]", "lkp_addr[63]",
+]
+reason = "node bits outside the four fields of the node format, response tag bits above the engine number, and IPv6 address bits below /64 are never read"
 
 [[crossing]]
 scheme = "reset"
