@@ -90,6 +90,23 @@ routing        pass, 6 of 6
 antenna        N/A, the kit has no antenna rules
 =============  ==================================================================================
 
+The clocks group did not finish: its audit of the port registers at SS, one process a mode, had
+covered the ports of two channels after 40 minutes and was stopped.
+
+A second ``--only`` run took the DRC deck on a copy of the final GDS, in 83 of the die's 414
+windows. It failed on two rules that stock blocks do not break, beside 44,704 markers of the 11
+rules that they do:
+
+- ``V1.S.3`` (corner-to-corner spacing of V1 cuts without a 5 nm M2 end-cap, 30 nm), 58 markers.
+  Each pairs the outer V1 cut of a rail stack under an M7 strap, whose own M2 ends 2 nm past the
+  cut, with a pin via of a cell next to it.
+- ``V6.M6.EN.1`` (V6 enclosed by M6 by 11 nm on two opposite sides), 29 markers. The M6 straps are
+  32 nm wide, as tall as the V6 cut of the strap via, so a strap that ends at an M7 strap (east of
+  engine 0's memories at x = 79.7 um, and in the root column) encloses that cut on no side.
+
+Both come from the grid, not the router. The next grid needs M6 straps of at least 54 nm (11 nm on
+both sides of the cut) and rail stacks whose V1 cuts stand further inside their M2.
+
 Its worst setup path is the reset bound: with the input delay counted from a reference register
 after the tree, the 400 ps of ``set_max_delay -ignore_clock_latency`` leave 118 ps to the first
 synchronizer stage, met by 49 ps.
@@ -100,8 +117,8 @@ logic: no port entry of the configuration gives their functional budget (see *Sc
 Not done or not checked
 -----------------------
 
-- No whole sign-off run. DRC and LVS on the GDS, power, static IR drop, equivalence and the
-  four-state simulation of the final netlist have not run. The scan shift check passed on the
+- No whole sign-off run. LVS, power, static IR drop, equivalence and the four-state simulation of
+  the final netlist have not run, and DRC ran on a fifth of the die and failed as above. The scan shift check passed on the
   final netlist (see *Scan chains*).
 - The configuration still names the trial's files; the final DEF, GDS and netlist are
   ``build/flow/final.def``, ``build/flow/final.gds`` and ``build/flow/final.v``.
