@@ -46,6 +46,14 @@ model = ["sim/fakeram7_2048x39.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# Scan ports carry no functional transfer: scan_en at 0 keeps every chain out of the data path, and
+# the shift budget of 3.0 ns binds them in shift mode.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
