@@ -110,6 +110,16 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "reset pins are asynchronous and pass a three-stage synchronizer in their own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.core_req", "u_cfg_regs.core_ack"]
+reason = "four-phase request and acknowledge of the control port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.core_write", "u_cfg_port.core_addr", "u_cfg_port.core_wdata", "u_cfg_regs.core_rdata"]
+reason = "held stable for the whole handshake phase; the other side loads them only on its synchronized request or acknowledge"
+
 # feed points on the M7 straps, written by make power-sources
 [power]
 sources.VDD = [
