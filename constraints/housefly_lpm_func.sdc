@@ -65,14 +65,19 @@ set_output_delay {*}$cfg_outside -max 2000 $control_outputs
 set_output_delay {*}$cfg_outside -min 0 $control_outputs
 
 # Scan ports
-# The chains shift only in shift mode, which holds their budgets. Here the ports only need a clock,
-# so that no path from or to them goes untimed. Chain 15 runs on clk_cfg.
+# The chains shift only in shift mode, which holds their 3.0 ns budgets. Here they get the lookup
+# budget of their clock, so that the chain ends that drive scan_out stay short. Chain 15 runs on
+# clk_cfg.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_outside 0 $core_scan_inputs
-set_output_delay {*}$core_outside 0 $core_scan_outputs
-set_input_delay {*}$cfg_outside 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$cfg_outside 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$core_outside -max 365 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 365 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$cfg_outside -max 2000 [get_ports {scan_in[15]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$cfg_outside -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
 # Both reset pins are asynchronous and enter three-flop synchronizers in their own domains. Each pin

@@ -46,13 +46,19 @@ model = ["sim/fakeram7_2048x39.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
-# Scan ports carry no functional transfer: scan_en at 0 keeps every chain out of the data path, and
-# the shift budget of 3.0 ns binds them in shift mode.
+# Scan ports carry no functional transfer. In functional mode they take the budget of the lookups
+# (chain 15 that of the control port), and shift mode holds them to 3.0 ns.
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.365]
+output_ns = [0.0, 0.365]
 
 [[inserted]]
 hold = { scan_en = 0 }
