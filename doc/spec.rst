@@ -243,7 +243,28 @@ Engine to control registers: one-cycle pulses ``step_event``, ``drop_event`` and
 Floorplan
 =========
 
-The die is about 1:1.3, width to height, at 46% starting utilization, about 170 by 220 um before freeze. The floorplan follows the data flow.
+The die is 1:1.3, width to height, from a starting utilization of 46%. The floorplan follows the data flow.
+
+Outline
+-------
+
+The outline was derived at RTL freeze from the first full pass (synthesis of the frozen RTL):
+
+==========================================  ==================
+item                                        value
+==========================================  ==================
+synthesized cell area                       6,964 um2
+growth of every flop into its scan twin     965 um2
+ten macros                                  9,021 um2
+core at 46%                                 36,848 um2
+core width, rounded up to 1.728 um          169.34 um
+core height, 1.3 times, rounded up to rows  220.32 um (102 rows)
+die, with a 1.08 um margin all round        171.50 x 222.48 um
+die area                                    38,155 um2
+==========================================  ==================
+
+The north and south pin rows take 75.7 um, well inside the width. The final placement, with the
+clock tree, port and hold buffers, reached 49.1% utilization.
 
 =========================================  =================================================================
 region                                     contents

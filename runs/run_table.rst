@@ -26,6 +26,7 @@ first full pass             global route    +16.5    0        -11.9   0         
 first full pass             detailed route  +25.7    0        -7.9    --        0     58,147  --
 first full pass             repair, fill    +25.6    0        +10.2   --        0     61,038  9,296
 first full pass             final           +25.6    0        +10.2   --        0     61,038  9,296
+first sign-off run          sign-off        +49      0        +12.5   --        87    61,038  9,296
 ==========================  ==============  =======  =======  ======  ========  ====  ======  =========
 
 Synthesis slack is the synthesis tool's own estimate of the layout. In the first full pass the
@@ -33,5 +34,6 @@ global placement carries the stitched scan chains before any buffering, so the c
 drive scan_out across the die set its WNS; placement repair buffers them. Records:
 
 - the trial: *Trial layout at 909 ps*,
-- the first full pass: *First full pass to GDS*, with *Root column congestion*, *Scan chains*
+- the first full pass: *First full pass to GDS*, and its sign-off run: *First whole sign-off run*
+  (DRC there is the deck's count in 83 of 414 windows), with *Root column congestion*, *Scan chains*
   and *Clock tree* for the decisions it took.
