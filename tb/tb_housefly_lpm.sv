@@ -12,8 +12,8 @@ module tb_housefly_lpm;
   localparam int FABRIC_DEPTH = 1024;
   localparam int LOG_MAX      = 256;
   localparam int DRAIN_CYCLES = 256;
-  localparam int DRAIN_WAIT_LIMIT = 8;
-  localparam int POWER_UP_CYCLES = 5;          // clk_core cycles before the ports are used         // cycles a channel may wait in a row while draining
+  localparam int DRAIN_WAIT_LIMIT = 8;       // cycles a channel may refuse responses in a row while draining
+  localparam int POWER_UP_CYCLES = 5;        // clk_core cycles before the ports are used
   localparam int CFG_TIMEOUT  = 400;          // clk_cfg cycles for one handshake phase
   localparam int STALL_LIMIT  = 20000;        // clk_core cycles without progress
 
