@@ -50,7 +50,9 @@ Causes and fixes
 - **drc.** Both rules come from the grid: the rail via stacks' V1 cuts end 2 nm inside their M2
   next to cell pin vias, and the 32 nm M6 straps have no enclosure where they end at a V6.
 
-The last two stay open in ``signoff/pending``. The early run in CI also failed once on the scan
+A rerun of gatesim and crossings alone (``--only``, commit 271c005, same layout) passed both:
+gatesim 24 of 24 runs on the synthesized and the final netlist from three random starts and all
+ones, crossings 5 of 5. IR drop and DRC stay open in ``signoff/pending``. The early run in CI also failed once on the scan
 ports, which carried no functional budget after stitching; they now take the lookup budget in
 functional mode.
 
