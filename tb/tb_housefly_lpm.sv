@@ -4,18 +4,18 @@ module tb_housefly_lpm;
   timeprecision 1ps;
 
   // SIZES
-  localparam int ENGINES      = 4;
-  localparam int NODE_MAX     = 4096;
-  localparam int LOOKUP_MAX   = 8192;
-  localparam int ROOT_MAX     = 512;
-  localparam int SERIAL_MAX   = 65536;
-  localparam int FABRIC_DEPTH = 1024;
-  localparam int LOG_MAX      = 256;
-  localparam int DRAIN_CYCLES = 256;
-  localparam int DRAIN_WAIT_LIMIT = 8;       // cycles a channel may refuse responses in a row while draining
-  localparam int POWER_UP_CYCLES = 5;        // clk_core cycles before the ports are used
-  localparam int CFG_TIMEOUT  = 400;          // clk_cfg cycles for one handshake phase
-  localparam int STALL_LIMIT  = 20000;        // clk_core cycles without progress
+  localparam int ENGINES          = 4;
+  localparam int NODE_MAX         = 4096;
+  localparam int LOOKUP_MAX       = 8192;
+  localparam int ROOT_MAX         = 512;
+  localparam int SERIAL_MAX       = 65536;
+  localparam int FABRIC_DEPTH     = 1024;
+  localparam int LOG_MAX          = 256;
+  localparam int DRAIN_CYCLES     = 256;
+  localparam int DRAIN_WAIT_LIMIT = 8;        // cycles a channel may refuse responses in a row while draining
+  localparam int POWER_UP_CYCLES  = 5;        // clk_core cycles before the ports are used
+  localparam int CFG_TIMEOUT      = 400;      // clk_cfg cycles for one handshake phase
+  localparam int STALL_LIMIT      = 20000;    // clk_core cycles without progress
 
   // LOOKUP RECORDS
   localparam int GROUP_V4_MAIN     = 0;
@@ -204,6 +204,7 @@ module tb_housefly_lpm;
   int          drain_shortest = 1 << 30;
   int          drain_low_cycles = 0;        // channel-cycles over the wait limit in a drain window
   int          drain_wait [4] = '{default: 0};
+  int          drain_wait_worst = 0;
   string       drain_low_first;
   int          core_resets = 0;
 
@@ -755,6 +756,7 @@ module tb_housefly_lpm;
       for (int c = 0; c < 4; c++)
         if (rsp_ready[c] !== 1'b1) begin
           drain_wait[c]++;
+          if (drain_wait[c] > drain_wait_worst) drain_wait_worst = drain_wait[c];
           if (drain_wait[c] > DRAIN_WAIT_LIMIT) begin
             if (drain_low_cycles == 0)
               drain_low_first = $sformatf("ch%0d_rsp_ready low %0d cycles in a row, %0d cycles after the clk_core reset ended (core cycle %0d)",
@@ -1456,6 +1458,7 @@ module tb_housefly_lpm;
     req_ready_percent = 90;
     wait_quiet(100000);
     $display("drain window after clk_core reset: lkp_ready low for at least %0d cycles", drain_shortest);
+    $display("longest run of a chN_rsp_ready low in the drain window so far: %0d cycles", drain_wait_worst);
     reg_expect(REG_INTERLEAVE, 32'd26);
     reg_expect(REG_DEFAULT_V4, 32'd0);
     reg_expect(REG_DEFAULT_V6, 32'd0);
@@ -1482,6 +1485,7 @@ module tb_housefly_lpm;
     join
     reg_expect(REG_DEFAULT_V6, 32'h0123_4566);
     reg_expect(REG_DEFAULT_V4, 32'd0);
+    $display("longest run of a chN_rsp_ready low in the drain window so far: %0d cycles", drain_wait_worst);
     res_ready_percent = 80;
     req_ready_percent = 90;
     wait_quiet(100000);
