@@ -200,14 +200,15 @@ early: $(FLOW_DIR)/global_place.odb
 # CONTINUOUS INTEGRATION
 # The model's tests, the flow through placement with its own checks, the equivalence check of the
 # placed netlist, the early sign-off run on the global placement, the four-state reset check, and
-# the sign-off command's lock, design, bench and mutants groups.
+# the sign-off command's lock, design, bench, coverage and mutants checks. Coverage runs since the
+# RTL freeze.
 ci-model:
 	python3 model/test_model.py
 
 ci-flow: $(FLOW_DIR)/global_place.odb check-stack check-floorplan
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 ci: ci-model ci-flow equiv early xcheck ci-signoff
 
