@@ -1,5 +1,3 @@
-"""Reference model of the Housefly-LPM walker: trie builder, node placement and walk."""
-
 import random
 
 IPV4 = 0

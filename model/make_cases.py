@@ -1,8 +1,3 @@
-"""Write the testbench inputs in tests/cases/ from the reference model.
-
-Run from the project root: python3 model/make_cases.py
-"""
-
 import os
 import random
 import sys

@@ -1,5 +1,3 @@
-"""Hand-worked checks of the reference model. Run with pytest or python3 model/test_model.py."""
-
 import os
 import sys
 
