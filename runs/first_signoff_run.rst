@@ -12,7 +12,7 @@ check          result      figure or first failing item
 lock           pass
 design         pass        14 of 14
 bench          pass        12 runs, 4.000 steps and 1.000 IPv4 lookups a cycle, latency 7
-coverage       pass        lines and branches over 90%
+coverage       pass        lines and branches 100% (CI run of commit eab2ef8)
 mutants        pass        26 of 30 caught over all modules, 19 of 20 in control logic
 gatesim        fail        every run from the all-ones start: a stray result in cycle 1
 size           pass        46,011 of the 96,000 cells allowed
