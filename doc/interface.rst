@@ -93,13 +93,14 @@ two channels answering one engine           the engine takes one response a cycl
                                             order. The other waits in its skid.
 two engines requesting one channel          the channel takes one request a cycle, engines in round-robin
                                             order.
-parked contexts against new lookups         parked contexts issue first, lowest context first.
+parked contexts against new lookups         no new lookup starts in an engine while any of its contexts is
+                                            parked. Parked contexts issue lowest context first.
 parked contexts against responses           responses take the read ports first.
 response for an idle or queued context      dropped and counted in ``DROPPED``.
 response with an engine number of           dropped and counted in ``DROPPED``.
 ``ENGINES`` or more
-a response after a ``clk_core`` reset       dropped and counted, whatever its tag.
-to a request from before it
+response from before a ``clk_core`` reset   dropped and counted, whatever its tag, when the fabric meets
+                                            the integration note on the drain window.
 control transfer during a ``clk_core``      carried out when the reset ends.
 reset
 ``clk_cfg`` reset during a transfer         the transfer is abandoned. A started core access completes.
@@ -114,11 +115,12 @@ path                                            cycles
 node response at the pins to its request        7 (limit 8)
 ``pt_in`` to ``pt_out``                         exactly 2
 ``clk_core`` reset end to ``lkp_ready``         256 or more
+last drain-window response to ``lkp_ready``     258
 ==============================================  ===========
 
 Integration notes
 =================
 
-* The fabric must answer every request that it accepted before a ``clk_core`` reset within 256 cycles of the reset's end, or the response may reach a context that a new lookup has taken.
+* In the drain window after a ``clk_core`` reset, the fabric must deliver every response that it owes for requests accepted before the reset with no gap of 256 cycles or more between response transfers, counted over all channels and from the end of the reset. A later response may reach a context that a new lookup has taken. A fabric that keeps such a response offered meets the rule, because the channels go on taking responses in the window.
 * Each reset pin must be held low for at least four cycles of its clock.
 * Root memory contents are not reset. Every root entry that a lookup can reach must be written first.

@@ -111,11 +111,22 @@ state       63         unused, written as zero
 
 A walk whose first node is on channel ``c`` goes to engine ``c mod ENGINES`` when that engine can take it. Otherwise it goes to the next engine, in round-robin order, that can. An engine can take a lookup when it has a free context that is not yet promised to a queued lookup and its two-entry lookup queue has room.
 
-Each engine has one issue slot a cycle. The slot either writes back the state of a step that continues, or writes the initial rows of a new lookup from the queue. A step that retires leaves the slot free, so a new lookup takes it without a bubble.
+Each engine has one issue slot a cycle. The slot either writes back the state of a step that continues, or writes the initial rows of a new lookup from the queue. A step that retires leaves the slot free, and a new lookup can take it without a bubble.
 
-Every write of a continuing context stores the child node index in the spare bits of both rows, through the write masks. When the request register of the engine is occupied, the context is marked parked instead of issuing. Parked contexts are read back and issued, lowest context first, whenever the request register is free and no response needs the read ports, ahead of new lookups. A step therefore never waits for a request to leave, and responses are always taken whatever the fabric does with its request readies.
+Every write of a continuing context stores the child node index in the spare bits of both rows, through the write masks. When the request register of the engine is occupied, the context is marked parked instead of issuing. Parked contexts are read back and issued, lowest context first, in cycles when the request register is free and no response needs the read ports. While any context of an engine is parked, no new lookup takes the issue slot of that engine, even in cycles when responses hold the read ports. A step therefore never waits for a request to leave, and responses are always taken whatever the fabric does with its request readies.
 
 Each engine keeps a busy bit, a waiting bit and a parked bit for each context. The waiting bit is set when the request leaves the engine and cleared when its response is taken.
+
+Forward progress
+----------------
+
+Each engine has three kinds of work: responses, parked contexts and new lookups. As long as the fabric takes requests and answers them and ``res_ready`` keeps taking results, none of them can hold off another for good.
+
+* Responses are always taken. A continuing step owns the issue slot and parks when the request register is occupied, so it never waits.
+* Parked contexts need a cycle without a response. While one is parked, no new lookup starts in the engine, so the walks already in it can only finish, each within eight steps. The responses for the engine then stop and the parked contexts are read back. A parked context therefore waits at most until the other walks of its engine have finished.
+* New lookups wait while a context of their engine is parked or a continuing step holds the slot. Both end for the same reason, because nothing is added to the engine in the meantime. The intake gives lookups to another engine that has room.
+
+Ranking parked contexts ahead of new lookups only when both want the slot would not be enough. With more contexts circulating than the loop holds, a response needs the read ports in every cycle. If every retiring step handed its slot to a new lookup, which needs no read port, the responses would never run out and a parked context would never be read.
 
 Throughput
 ----------
@@ -156,7 +167,11 @@ While a domain is in reset, no port of that domain accepts a transfer: ``lkp_rea
 Reset of ``clk_core`` alone
 ---------------------------
 
-Every context is freed and every lookup in flight is lost. Registers return to their reset values and counters to zero. Root memory keeps its contents. For 256 cycles after the reset ends (the drain window), ``lkp_ready`` stays low. The channels keep taking responses at their normal rate, at most one a cycle for each engine, so ``chN_rsp_ready`` can fall for a few cycles when several channels answer one engine. Every response in that window finds no waiting context and is dropped and counted. The fabric must answer every request that it took before the reset within that window.
+Every context is freed and every lookup in flight is lost. Registers return to their reset values and counters to zero. Root memory keeps its contents.
+
+A drain window follows, and ``lkp_ready`` stays low until it ends. The window ends once 256 cycles have passed without a response transfer on any channel, counted from the end of the reset, and every response transfer starts the count again. With no response it lasts 256 cycles. The channels keep taking responses at their normal rate, at most one a cycle for each engine, so ``chN_rsp_ready`` can fall for a few cycles when several channels answer one engine. Every response in the window finds no waiting context and is dropped and counted.
+
+The count starts again on each response because a channel takes at most one response a cycle. With a coarse interleave, all four engines can have every context waiting on channel 0, and those 512 responses need at least 512 cycles after the reset, twice a fixed window of 256. The integration notes in :doc:`interface` give the rule that the fabric keeps for these responses. A response that breaks it may reach a context that a new lookup has taken, and that lookup then returns a wrong result with nothing counted.
 
 A control transfer that is waiting when the reset ends is carried out then. The core half of the handshake (its acknowledge and read-data registers) is cleared by the reset only once the synchronized ``cfg_req`` is low, so every four-phase cycle completes once, with stable data.
 
@@ -239,6 +254,8 @@ Engine ``e`` to request arbiter: ``req_valid``, ``req_node[27:0]``, ``req_channe
 Engine ``e`` and intake to result merge: ``valid``, ``index[27:0]``, ``tag[15:0]``, ``ready``.
 
 Engine to control registers: one-cycle pulses ``step_event``, ``drop_event`` and ``park_event``, and the ``interleave[4:0]`` input.
+
+Crossbar to intake: ``ch_rsp_taken[3:0]``, a one-cycle pulse for each channel in the cycle after a response transfer on it.
 
 Floorplan
 =========

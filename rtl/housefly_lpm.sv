@@ -138,6 +138,7 @@ module housefly_lpm #(parameter int ENGINES = 4) (
   logic [3:0][15:0]           ch_req_tag;
   logic [3:0]                 ch_rsp_valid;
   logic [3:0]                 ch_rsp_ready;
+  logic [3:0]                 ch_rsp_taken;
   logic [3:0][511:0]          ch_rsp_data;
   logic [3:0][15:0]           ch_rsp_tag;
 
@@ -189,6 +190,7 @@ module housefly_lpm #(parameter int ENGINES = 4) (
     .root_family  (root_family),
     .root_index   (root_index),
     .root_entry   (root_entry),
+    .ch_rsp_taken (ch_rsp_taken),
     .new_valid    (new_valid),
     .new_ready    (new_ready),
     .new_key      (new_key),
@@ -287,7 +289,8 @@ module housefly_lpm #(parameter int ENGINES = 4) (
     .eng_context  (rsp_context),
     .eng_node     (rsp_node),
     .eng_ready    (rsp_ready),
-    .drop_events  (xbar_drop_events)
+    .drop_events  (xbar_drop_events),
+    .ch_rsp_taken (ch_rsp_taken)
   );
 
   lpm_req_arb #(.ENGINES(ENGINES)) u_req_arb (

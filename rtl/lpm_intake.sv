@@ -24,6 +24,9 @@ module lpm_intake #(parameter int ENGINES = 4) (
   output logic [10:0]         root_index,
   input  logic [31:0]         root_entry,
 
+  // NODE CHANNELS
+  input  logic [3:0]          ch_rsp_taken,
+
   // WALK ENGINES
   output logic [ENGINES-1:0]  new_valid,
   input  logic [ENGINES-1:0]  new_ready,
@@ -91,6 +94,7 @@ module lpm_intake #(parameter int ENGINES = 4) (
   logic        granted;
   logic        leave;
 
+  logic        response_seen;
   logic        draining;
   logic [7:0]  drain_count;
   logic        drain_over;
@@ -149,21 +153,35 @@ module lpm_intake #(parameter int ENGINES = 4) (
   end
 
   // DRAIN WINDOW
-  // lkp_ready stays low for DRAIN_CYCLES cycles after the reset, to avoid a response to a request
-  // from before the reset reaching a context that a new lookup has taken.
+  // lkp_ready stays low after the reset until DRAIN_CYCLES cycles pass with no response taken on any
+  // channel, to avoid a response to a request from before the reset reaching a context that a new
+  // lookup has taken. The channel pulses come from under the north and south pins, so they are
+  // registered again here before they restart the count.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      response_seen <= 1'b0;
+    end else begin
+      response_seen <= |ch_rsp_taken;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       draining <= 1'b1;
       drain_count <= '0;
     end else if (draining) begin
-      drain_count <= drain_count + 8'd1;
-      if (drain_count == 8'(DRAIN_LAST)) begin
-        draining <= 1'b0;
+      if (response_seen) begin
+        drain_count <= '0;
+      end else begin
+        drain_count <= drain_count + 8'd1;
+        if (drain_count == 8'(DRAIN_LAST)) begin
+          draining <= 1'b0;
+        end
       end
     end
   end
 
-  assign drain_over = !draining || (drain_count == 8'(DRAIN_LAST));
+  assign drain_over = !draining || ((drain_count == 8'(DRAIN_LAST)) && !response_seen);
 
   // ROOT INDEX AND READ
   assign head_valid = skid_valid[skid_read];

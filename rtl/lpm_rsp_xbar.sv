@@ -12,7 +12,8 @@ module lpm_rsp_xbar #(parameter int ENGINES = 4) (
   output logic [ENGINES-1:0][6:0]   eng_context,
   output logic [ENGINES-1:0][310:0] eng_node,
   input  logic [ENGINES-1:0]        eng_ready,        // registered in the engine
-  output logic [3:0]                drop_events       // per channel: response with engine >= ENGINES dropped
+  output logic [3:0]                drop_events,      // per channel: response with engine >= ENGINES dropped
+  output logic [3:0]                ch_rsp_taken      // per channel: response taken in the cycle before
 );
 
   localparam int NODE_BITS = lpm_pkg::STEERED_BITS;
@@ -101,6 +102,14 @@ module lpm_rsp_xbar #(parameter int ENGINES = 4) (
       ch_rsp_ready <= '0;
     end else begin
       ch_rsp_ready <= ~spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ch_rsp_taken <= '0;
+    end else begin
+      ch_rsp_taken <= push;
     end
   end
 
