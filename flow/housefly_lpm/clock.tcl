@@ -185,6 +185,57 @@ foreach entry $memory_taps {
     }
 }
 
+# The inner nets stand at a few levels of the tree, so the best of them can still miss the target by
+# 30 ps and more. A pin that arrives late gets a stronger tap, and one that arrives early gets buffers
+# between its tap and its driver, one at a time, until it lies within 10 ps of its target.
+proc trim_memory_tap {entry} {
+    lassign $entry inst pin tap driver clock
+    set target [memory_target $entry]
+    if {[[$tap findITerm A] getNet] eq "NULL"} {
+        return
+    }
+    set best [list [expr {abs([memory_arrival $entry] - $target)}] [[$tap getMaster] getName]]
+    if {[memory_arrival $entry] > $target + 10.0} {
+        foreach master {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+            $tap swapMaster [$::db findMaster $master]
+            detailed_placement
+            estimate_parasitics -placement
+            set error [expr {abs([memory_arrival $entry] - $target)}]
+            if {$error < [lindex $best 0]} {
+                set best [list $error $master]
+            }
+        }
+        $tap swapMaster [$::db findMaster [lindex $best 1]]
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    set added 0
+    while {[memory_arrival $entry] < $target - 10.0 && $added < 4} {
+        set input [$driver findITerm A]
+        set feed [$input getNet]
+        set delay [odb::dbInst_create [block] [$::db findMaster BUFx2_ASAP7_75t_L] [$driver getName]_delay_$added]
+        set net [odb::dbNet_create [block] [$driver getName]_delay_$added]
+        $net setSigType CLOCK
+        $input disconnect
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $net
+        $input connect $net
+        $delay setLocation {*}[$driver getLocation]
+        $delay setPlacementStatus PLACED
+        $delay setDoNotTouch 1
+        $net setDoNotTouch 1
+        global_connect
+        detailed_placement
+        estimate_parasitics -placement
+        incr added
+    }
+}
+
+foreach entry $memory_taps {
+    trim_memory_tap $entry
+}
+estimate_parasitics -placement
+
 set memory_report [open $report_dir/memory_clocks.rpt w]
 foreach entry $memory_taps {
     lassign $entry inst pin tap driver clock
