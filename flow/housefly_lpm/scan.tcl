@@ -41,7 +41,10 @@ foreach {clock first last} {clk_core 0 14 clk_cfg 15 15} {
 
 # STITCHING
 # Each scan input takes the output of the flop before it. The RTL ties scan_out low through a
-# buffer: the port moves onto the last flop's output, and the buffer and tie cell go.
+# buffer: the port moves onto a gate of the last flop's output with scan_en, and the buffer and tie
+# cell go. The chains end on data flops that no reset clears, so the gate keeps scan_out low, as
+# the RTL has it, outside shift.
+set scan_enable [[[block] findBTerm scan_en] getNet]
 set tied_nets {}
 dict for {chain flops} $chains {
     set port [[block] findBTerm "scan_in\[$chain\]"]
@@ -63,6 +66,14 @@ dict for {chain flops} $chains {
         }
         incr position
     }
+
+    set gate [odb::dbInst_create [block] [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_enable
+    set net [odb::dbNet_create [block] "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $net
+    $gate setLocation {*}[[lindex $flops end] getLocation]
+    $gate setPlacementStatus PLACED
 
     set port [[block] findBTerm "scan_out\[$chain\]"]
     set old_net [$port getNet]
@@ -86,5 +97,6 @@ foreach net [lsort -unique $tied_nets] {
         odb::dbNet_destroy $net
     }
 }
+global_connect
 
 write_scan_report $scan_chain_count $report_dir

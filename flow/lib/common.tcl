@@ -29,6 +29,10 @@ proc read_constraints {{tree_built 0}} {
     # budget counts from the registers' mean clock arrival, as the ports' do.
     unset_case_analysis [get_ports scan_en]
     set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
+
+    # Freed, scan_en also reaches scan_out through the scan-out gates. Both sign-off modes hold it
+    # constant, so that path never switches in a timed mode, and the layout leaves it out.
+    set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
     source $::kit_setrc
 
     # The platform's clock wire value is that of thin layers, and the tree goes on M5 and up.

@@ -48,8 +48,8 @@ proc plain_name {inst} {
 }
 
 # CHAIN TRACE
-# What a net reaches through buffers and inverters alone: scan inputs of flops and scan outputs, each
-# with the inverters passed on the way.
+# What a net reaches through buffers, inverters and the scan-out gates alone: scan inputs of flops
+# and scan outputs, each with the inverters passed on the way.
 proc scan_successors {net} {
     set found {}
     set queue [list [list $net 0]]
@@ -75,7 +75,7 @@ proc scan_successors {net} {
             set pin [[$iterm getMTerm] getName]
             if {[string match SDF* $master] && $pin eq "SI"} {
                 lappend found [list flop $inst $inversions]
-            } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+            } elseif {([regexp {^(BUF|HB|INV)} $master] || [string match scan_out_gate_* [$inst getName]]) && $pin eq "A"} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend queue [list $output [expr {$inversions + [string match INV* $master]}]]

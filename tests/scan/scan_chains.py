@@ -22,6 +22,7 @@ OTHER_FLOP = re.compile(r"^(DFF|SDFL|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINVDC)")
 CLOCK_GATE = re.compile(r"^ICG")
+SCAN_OUT_GATE = "scan_out_gate_"
 
 
 # NETLIST
@@ -127,7 +128,7 @@ class Graph:
         self.drivers = {}
         for name, base in netlist.cells.items():
             pins = netlist.pins[name]
-            if BUFFER.match(base) or INVERTER.match(base):
+            if BUFFER.match(base) or INVERTER.match(base) or name.startswith(SCAN_OUT_GATE):
                 inverting = 1 if INVERTER.match(base) else 0
                 self.followers.setdefault(pins.get("A"), []).append((pins.get("Y"), inverting))
                 self.drivers[pins.get("Y")] = pins.get("A")
@@ -139,7 +140,7 @@ class Graph:
             self.followers.setdefault(source, []).append((target, 0))
             self.drivers[target] = source
 
-    # Scan inputs and scan_out bits that net reaches through buffers and inverters alone
+    # Scan inputs and scan_out bits that net reaches through buffers, inverters and scan-out gates alone
     def endpoints(self, net):
         found = []
         seen = {net}
