@@ -216,11 +216,12 @@ ci: ci-model ci-flow equiv early xcheck ci-signoff
 # Every stage to the GDS, the own checks and the whole sign-off run. All of them run, and the target
 # fails when any of them fails.
 OWN_CHECKS := measure xcheck xcheck-netlist scan-shift
+SIGNOFF_FLAGS :=
 
 signoff: $(FLOW_DIR)/final.gds
 	failed=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed=1; done; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || failed=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	exit $$failed
 
 clean-flow:

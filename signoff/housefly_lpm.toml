@@ -1,6 +1,11 @@
 include = "signoff/housefly_lpm.limits.toml"
 design = "design.json"
 
+# The timing audit searches from each of the 3,705 ports in turn, before and after the exceptions. On
+# the first full pass it was about two thirds through the first search after 33 minutes, so a mode
+# needs more than the standard hour.
+patience = 3
+
 [files]
 synth = "build/flow/synth/housefly_lpm.v"
 def = "build/flow/final.def"
