@@ -27,6 +27,7 @@ first full pass             detailed route  +25.7    0        -7.9    --        
 first full pass             repair, fill    +25.6    0        +10.2   --        0     61,038  9,296
 first full pass             final           +25.6    0        +10.2   --        0     61,038  9,296
 first sign-off run          sign-off        +49      0        +12.5   --        87    61,038  9,296
+power grid rework           place, repair   +31.0    0        --      0         --    54,415  8,687
 ==========================  ==============  =======  =======  ======  ========  ====  ======  =========
 
 Synthesis slack is the synthesis tool's own estimate of the layout. In the first full pass the
@@ -37,3 +38,5 @@ drive scan_out across the die set its WNS; placement repair buffers them. Record
 - the first full pass: *First full pass to GDS*, and its sign-off run: *First whole sign-off run*
   (DRC there is the deck's count in 83 of 414 windows), with *Root column congestion*, *Scan chains*
   and *Clock tree* for the decisions it took.
+- the power grid rework: *Power grid*. Its overflow is that of a global route of the placed
+  database, before any clock tree.
