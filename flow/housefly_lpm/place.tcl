@@ -11,6 +11,10 @@ if {$step eq "global"} {
     # The cells fill about a quarter of the free core, so the target density spreads them over
     # somewhat more than half of it. Cells swell where the routes would take over 90% of the
     # adjusted capacity: without that, a gcell edge in the engine region ended a track over it.
+    # Repair and hold buffers later land beside the densest logic, at the edges of the pass-through
+    # band, and took 14 gcell edges there one track over. A site of padding on each side keeps room
+    # for them.
+    set_placement_padding -global -left 1 -right 1
     global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 \
         -density 0.55 -random_seed 1
     source $block_dir/scan.tcl
@@ -45,6 +49,7 @@ foreach bterm [[block] getBTerms] {
     }
 }
 
+set_placement_padding -global -left 1 -right 1
 repair_design
 detailed_placement
 repair_timing -setup -repair_tns 100
