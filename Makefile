@@ -108,25 +108,32 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sum
 	$(call layout_command,$(BLOCK_DIR)/floorplan.tcl) 2>&1 | tee $(LOG_DIR)/floorplan.log
 
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sum
+	@mkdir -p $(LOG_DIR)
 	$(call layout_command,$(BLOCK_DIR)/pdn.tcl) 2>&1 | tee $(LOG_DIR)/pdn.log
 
 $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.sum
+	@mkdir -p $(LOG_DIR)
 	FLOW_STEP=global $(call layout_command,$(BLOCK_DIR)/place.tcl) 2>&1 | tee $(LOG_DIR)/global_place.log
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sum
+	@mkdir -p $(LOG_DIR)
 	FLOW_STEP=detail $(call layout_command,$(BLOCK_DIR)/place.tcl) 2>&1 | tee $(LOG_DIR)/place.log
 
 # From the clock tree on, hold is repaired at the fast corner too.
 $(FLOW_DIR)/clock.odb: $(FLOW_DIR)/clock.sum
+	@mkdir -p $(LOG_DIR)
 	FLOW_CORNERS="SS FF" $(call layout_command,$(BLOCK_DIR)/clock.tcl) 2>&1 | tee $(LOG_DIR)/clock.log
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sum
+	@mkdir -p $(LOG_DIR)
 	FLOW_CORNERS="SS FF" $(call layout_command,$(BLOCK_DIR)/route.tcl) 2>&1 | tee $(LOG_DIR)/route.log
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sum
+	@mkdir -p $(LOG_DIR)
 	FLOW_CORNERS="SS FF" $(call layout_command,$(BLOCK_DIR)/eco.tcl) 2>&1 | tee $(LOG_DIR)/eco.log
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sum
+	@mkdir -p $(LOG_DIR)
 	FLOW_CORNERS="SS FF" $(call layout_command,$(BLOCK_DIR)/final.tcl) 2>&1 | tee $(LOG_DIR)/final.log
 
 # CHECKS AND VIEWS
