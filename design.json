@@ -63,9 +63,9 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_read",
-      "+test=stale",
+      "+test=stale,reset_drain",
       "+test=backpressure",
-      "+test=finite_buffer",
+      "+test=finite_buffer,parked_load",
       "+test=mixed",
       "+test=workload",
       "+test=mixed +seed=2"

@@ -87,9 +87,9 @@ The plan was reviewed against the requirements before design work, by reading al
      - With a coarse interleave, all four engines can have all 512 contexts waiting on channel 0. After a ``clk_core`` reset that channel takes one response a cycle, so half of them are still owed when ``lkp_ready`` rises at 256 cycles. A new lookup in engine 0 takes a context whose old response is still coming, accepts it as its node and returns a wrong result, with nothing counted.
      - high
      - Every response transfer on any channel starts the 256-cycle count of the drain window again. The fabric must leave no gap of 256 cycles while it owes responses from before the reset.
-     - ``drain_long``
+     - ``reset_drain`` (in the run ``+test=stale,reset_drain``)
    * - R16
      - With more contexts circulating than the loop holds, a response needs the read ports in every cycle. A parked context is then never read back if each retiring step hands its slot to a new lookup, and its result never appears under sustained load.
      - low
      - None in the RTL. The case does not arise, because no new lookup takes the issue slot of an engine while any of its contexts is parked, so the walks in the engine finish and the read-back gets its cycle. The specification now states that rule and argues forward progress.
-     - ``parked_starve``
+     - ``parked_load`` (in the run ``+test=finite_buffer,parked_load``)

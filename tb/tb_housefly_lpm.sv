@@ -16,6 +16,9 @@ module tb_housefly_lpm;
   localparam int POWER_UP_CYCLES  = 5;        // clk_core cycles before the ports are used
   localparam int CFG_TIMEOUT      = 400;      // clk_cfg cycles for one handshake phase
   localparam int STALL_LIMIT      = 20000;    // clk_core cycles without progress
+  localparam int CONTEXTS         = 128;      // contexts of one engine
+  localparam int HELD             = 1 << 30;  // fabric latency that holds the answers back
+  localparam int STEP_LIMIT       = 8;        // node response to its dependent request
 
   // LOOKUP RECORDS
   localparam int GROUP_V4_MAIN     = 0;
@@ -45,6 +48,7 @@ module tb_housefly_lpm;
   localparam bit [1:0] FROM_REQUEST = 2'd0;
   localparam bit [1:0] INJECTED     = 2'd1;
   localparam bit [1:0] BEFORE_RESET = 2'd2;
+  localparam bit [27:0] STALE_RESULT = 28'h0BAD0DE;   // result of the node sent for old requests
 
   // record filters
   localparam int PICK_ANY        = 0;
@@ -207,6 +211,11 @@ module tb_housefly_lpm;
   int          drain_wait_worst = 0;
   string       drain_low_first;
   int          core_resets = 0;
+  bit          drain_restart_check;         // lkp_ready also waits for the answers to old requests
+  int          old_last_cycle;              // last response taken to a request from before the reset
+  int          drain_early_cycles;
+  int          ready_after_reset;           // cycles from the end of the last reset to lkp_ready
+  string       drain_early_first;
 
   // lookups offered and accepted
   int          stream_look [SERIAL_MAX];
@@ -215,6 +224,10 @@ module tb_housefly_lpm;
   int          stream_pos;
   bit          lkp_pending;
   int          lkp_idle_percent;
+  int          lkp_interval;                // cycles between offered lookups, 0: every cycle
+  int          latency_bound;               // lkp accept to result, 0: unchecked
+  int          lookup_latency_worst;
+  int          oldest_open;                 // oldest accepted lookup without a result
   int          accept_cycle [SERIAL_MAX];
   bit [27:0]   accept_default [SERIAL_MAX];
   bit          serial_done [SERIAL_MAX];
@@ -259,6 +272,12 @@ module tb_housefly_lpm;
   int          res_ready_percent;
   bit          tag_filler;                  // random bits in chN_rsp_tag[15:9]
   bit          check_duplicates;
+  bit          req_closed [4];              // chN_req_ready held low
+  bit          home_engine_check;           // every request comes from engine channel mod ENGINES
+  bit          engine_log_on;
+  int          engine_log_channel;
+  int          engine_log_count;
+  bit [1:0]    engine_log [256];            // engine of each request taken on the logged channel
   int          fab_count [4];
   bit [27:0]   fab_node [4][FABRIC_DEPTH];
   bit [15:0]   fab_tag [4][FABRIC_DEPTH];
@@ -436,7 +455,7 @@ module tb_housefly_lpm;
     stream_len = 0;
     stream_pos = 0;
     lkp_pending = 1'b0;
-    lkp_idle_percent = 0;
+    oldest_open = 0;
     outstanding = 0;
     next_tag = 0;
     last_progress = 0;
@@ -447,16 +466,12 @@ module tb_housefly_lpm;
     end
     interleave_now = 26;
     log_count = 0;
-    latency_min = 20;
-    latency_max = 20;
-    in_order = 1'b1;
-    buffer_cap = 0;
-    req_ready_percent = 100;
-    rsp_gap_percent = 0;
-    res_ready_percent = 100;
-    tag_filler = 1'b0;
-    check_duplicates = 1'b1;
-    dropped_exact = 1'b1;
+    default_settings();
+    engine_log_channel = 0;
+    engine_log_count = 0;
+    old_last_cycle = -(1 << 20);
+    drain_early_cycles = 0;
+    ready_after_reset = -1;
     for (int c = 0; c < 4; c++) begin
       fab_count[c] = 0;
       rsp_busy[c] = 1'b0;
@@ -469,7 +484,6 @@ module tb_housefly_lpm;
       tag_outstanding[t] = 0;
       delivered_cycle[t] = -1;
     end
-    latency_probe = 1'b0;
     latency_worst = 0;
     latency_best = 1 << 30;
     latency_pairs = 0;
@@ -487,13 +501,36 @@ module tb_housefly_lpm;
           coverage[f][s][k] = 0;
     prev_res_valid = 1'b0;
     prev_res_taken = 1'b0;
-    cfg_policy = HOLD_THROUGH_RESET;
-    cfg_hold_max = 2;
     ack_rise_core = -1;
     cfg_last_ack_core = -1;
     cfg_prev_ack = 1'b0;
     cfg_prev_req = 1'b0;
     clear_counts();
+  endtask
+
+  // Stimulus and fabric settings that a test may change
+  task automatic default_settings();
+    lkp_idle_percent = 0;
+    lkp_interval = 0;
+    latency_bound = 0;
+    lookup_latency_worst = 0;
+    latency_min = 20;
+    latency_max = 20;
+    in_order = 1'b1;
+    buffer_cap = 0;
+    req_ready_percent = 100;
+    rsp_gap_percent = 0;
+    res_ready_percent = 100;
+    tag_filler = 1'b0;
+    check_duplicates = 1'b1;
+    dropped_exact = 1'b1;
+    home_engine_check = 1'b0;
+    engine_log_on = 1'b0;
+    drain_restart_check = 1'b0;
+    for (int c = 0; c < 4; c++) req_closed[c] = 1'b0;
+    latency_probe = 1'b0;
+    cfg_policy = HOLD_THROUGH_RESET;
+    cfg_hold_max = 2;
   endtask
 
   function automatic void clear_counts();
@@ -587,7 +624,11 @@ module tb_housefly_lpm;
         if (previous < 0) tag_head[tag] = serial_next[serial];
         else serial_next[previous] = serial_next[serial];
         serial_done[serial] = 1'b1;
-        if (!serial_lost[serial]) outstanding--;
+        if (!serial_lost[serial]) begin
+          outstanding--;
+          if (core_cycle - accept_cycle[serial] > lookup_latency_worst)
+            lookup_latency_worst = core_cycle - accept_cycle[serial];
+        end
         count_results++;
         count_steps_low += steps_low;
         count_steps_high += steps_high;
@@ -679,6 +720,15 @@ module tb_housefly_lpm;
     fabric_push(channel, 28'h0, tag, core_cycle + delay, INJECTED, data);
   endfunction
 
+  function automatic int old_owed();
+    int owed = 0;
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < fab_count[c]; i++) if (fab_kind[c][i] == BEFORE_RESET) owed++;
+      if (rsp_busy[c] && rsp_kind[c] == BEFORE_RESET) owed++;
+    end
+    return owed;
+  endfunction
+
   function automatic bit fabric_empty();
     for (int c = 0; c < 4; c++) if (fab_count[c] != 0 || rsp_busy[c]) return 1'b0;
     return 1'b1;
@@ -705,6 +755,7 @@ module tb_housefly_lpm;
     default_now[1] = '0;
     interleave_now = 26;
     core_resets++;
+    ready_after_reset = -1;
   endfunction
 
   // CORE SIDE, EVERY CYCLE
@@ -715,6 +766,7 @@ module tb_housefly_lpm;
   always @(negedge clk_core) begin
     bit closed;
     bit draining;
+    int owed;
 
     // reset pin
     if (core_reset_hold > 0) begin
@@ -750,6 +802,8 @@ module tb_housefly_lpm;
     if (core_rise > core_fall && core_cycle > core_rise + 3 && lkp_ready === 1'b1
         && core_cycle - core_rise - 3 < drain_shortest)
       drain_shortest = core_cycle - core_rise - 3;
+    if (core_rise > core_fall && core_cycle > core_rise + 3 && lkp_ready === 1'b1 && ready_after_reset < 0)
+      ready_after_reset = core_cycle - core_rise - 3;
     // Each engine takes one response a cycle in the drain window too, so a channel may wait a few
     // cycles behind the others, but never longer than DRAIN_WAIT_LIMIT in a row.
     if (core_rise > core_fall && core_cycle >= core_rise + 6 && core_cycle < core_rise + 3 + DRAIN_CYCLES)
@@ -766,6 +820,22 @@ module tb_housefly_lpm;
         end else begin
           drain_wait[c] = 0;
         end
+
+    // Drain rule under test: lkp_ready stays low while a request from before the reset is
+    // unanswered and for DRAIN_CYCLES cycles after the last such answer. The fabric of that run
+    // answers without gaps, so an old request still owed means the window closed too early.
+    if (drain_restart_check && core_rise > core_fall && core_cycle > core_rise + 3 && lkp_ready === 1'b1) begin
+      owed = old_owed();
+      if (owed > 0 || core_cycle < old_last_cycle + DRAIN_CYCLES) begin
+        if (drain_early_cycles == 0) begin
+          drain_early_first = $sformatf("lkp_ready high %0d cycles after the clk_core reset ended (core cycle %0d), %0d cycles after the last old response was taken, %0d old responses still owed",
+                                        core_cycle - core_rise - 3, core_cycle, core_cycle - old_last_cycle, owed);
+          $display("drain rule broken: %s", drain_early_first);
+        end
+        drain_early_cycles++;
+      end
+    end
+
     if (!closed && core_high > 0 && core_rise > core_fall) begin
       if ($isunknown({lkp_ready, res_valid, pt_out_ctrl}))
         fail("an output of the clk_core domain is unknown after reset");
@@ -802,6 +872,15 @@ module tb_housefly_lpm;
     end
     if (window_on) window_cycles++;
 
+    // lookup latency, judged on the oldest lookup still without a result
+    if (latency_bound > 0) begin
+      while (oldest_open < stream_pos && (serial_done[oldest_open] || serial_lost[oldest_open])) oldest_open++;
+      if (oldest_open < stream_pos && core_cycle - accept_cycle[oldest_open] > latency_bound)
+        fail($sformatf("lookup tag %h (%s address %h) has no result %0d cycles after it was accepted, bound %0d",
+                       stream_tag[oldest_open], look_family[stream_look[oldest_open]] ? "IPv6" : "IPv4",
+                       look_addr[stream_look[oldest_open]], core_cycle - accept_cycle[oldest_open], latency_bound));
+    end
+
     // watchdog
     if (core_cycle > cycle_limit) fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
     if (outstanding > 0 && core_cycle - last_progress > STALL_LIMIT)
@@ -810,7 +889,8 @@ module tb_housefly_lpm;
 
   task automatic drive_lookups();
     int look;
-    if (!lkp_pending && stream_pos < stream_len && !chance(lkp_idle_percent)) begin
+    if (!lkp_pending && stream_pos < stream_len && !chance(lkp_idle_percent)
+        && (lkp_interval == 0 || core_cycle % lkp_interval == 0)) begin
       look = stream_look[stream_pos];
       lkp_valid = 1'b1;
       lkp_addr = look_addr[look];
@@ -860,7 +940,7 @@ module tb_housefly_lpm;
   task automatic drive_requests();
     for (int c = 0; c < 4; c++) begin
       bit full = buffer_cap > 0 && fab_count[c] + int'(rsp_busy[c]) >= buffer_cap;
-      req_ready[c] = !full && chance(req_ready_percent);
+      req_ready[c] = !full && !req_closed[c] && chance(req_ready_percent);
 
       // a request seen for the first time, for the step latency
       if (req_valid[c] === 1'b1 && !req_held[c] && latency_probe && !$isunknown(req_tag[c])) begin
@@ -879,7 +959,16 @@ module tb_housefly_lpm;
       prev_req_addr[c] = req_addr[c];
       prev_req_tag[c] = req_tag[c];
       req_held[c] = req_valid[c] === 1'b1 && !req_ready[c];
-      if (req_valid[c] === 1'b1 && req_ready[c]) fabric_accept(c, req_addr[c], req_tag[c]);
+      if (req_valid[c] === 1'b1 && req_ready[c]) begin
+        fabric_accept(c, req_addr[c], req_tag[c]);
+        if (home_engine_check && int'(req_tag[c][8:7]) != c % ENGINES)
+          fail($sformatf("channel %0d request from engine %0d while every engine was free to take its walk",
+                         c, req_tag[c][8:7]));
+        if (engine_log_on && c == engine_log_channel && engine_log_count < 256) begin
+          engine_log[engine_log_count] = req_tag[c][8:7];
+          engine_log_count++;
+        end
+      end
     end
   endtask
 
@@ -928,6 +1017,7 @@ module tb_housefly_lpm;
           count_injected++;
         end else begin
           count_old++;
+          old_last_cycle = core_cycle;
         end
         rsp_busy[c] = 1'b0;
       end
@@ -1285,6 +1375,9 @@ module tb_housefly_lpm;
     if (stream_pos != stream_len) fail("lookups were left unsent");
     if (pt_checked == 0) fail("the pass-through was never compared");
     // reported last, so that the run's other checks still act
+    if (drain_early_cycles > 0)
+      fail($sformatf("drain window shorter than the answers to old requests: %s, %0d cycles in all",
+                     drain_early_first, drain_early_cycles));
     if (drain_low_cycles > 0)
       fail($sformatf("chN_rsp_ready must keep taking responses in the drain window: %s, %0d channel-cycles over the limit",
                      drain_low_first, drain_low_cycles));
@@ -1834,6 +1927,225 @@ module tb_housefly_lpm;
     if (stream_pos >= stream_len) fail("the stream ran out inside the measurement window");
   endtask
 
+  // Every context of every engine waits on channel 0 when rst_core_n is pulsed. After the reset the
+  // fabric answers each of those requests, one a cycle, with a node that would give a wrong result,
+  // and new lookups of the same subtree are offered from the first cycle that lkp_ready allows.
+  task automatic test_reset_drain();
+    start_up();
+    ideal_fabric();
+
+    // idle block, one lookup on each channel
+    home_engine_check = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      stream_add(pick(1 << GROUP_V6_WORKLOAD, c, PICK_ANY), fresh_tag());
+      wait_quiet(2000);
+    end
+    home_engine_check = 1'b0;
+
+    // channels 2 and 3 first, where the engine choice wraps round to the lower engines
+    for (int channel = 2; channel < 4; channel++) begin
+      latency_min = HELD;
+      latency_max = HELD;
+      fill_channel(channel);
+      latency_min = 24;
+      latency_max = 24;
+      for (int i = 0; i < fab_count[channel]; i++) fab_due[channel][i] = core_cycle;
+      wait_quiet(40000);
+    end
+
+    latency_min = HELD;
+    latency_max = HELD;
+    fill_channel(0);
+    engines_in_turn(0, 16);
+    if (fab_count[0] != ENGINES * CONTEXTS)
+      fail($sformatf("%0d requests waiting on channel 0 before the reset, expected %0d", fab_count[0],
+                     ENGINES * CONTEXTS));
+
+    // reset, then the old answers and new lookups
+    for (int i = 0; i < 400; i++) stream_add(pick(1 << GROUP_V6_WORKLOAD, 0, PICK_ANY), fresh_tag());
+    drain_restart_check = 1'b1;
+    core_reset(4);
+    latency_min = 24;
+    latency_max = 24;
+    answer_old_requests(0);
+    wait_quiet(40000);
+    if (count_old != ENGINES * CONTEXTS)
+      fail($sformatf("%0d answers to old requests were taken after the reset, expected %0d", count_old,
+                     ENGINES * CONTEXTS));
+    check_counters("old answers after a reset with every context waiting");
+    $display("last old answer taken %0d cycles after the clk_core reset ended, lkp_ready high after %0d cycles",
+             old_last_cycle - core_rise - 3, ready_after_reset);
+  endtask
+
+  // Lookups of one subtree with every answer held back take every context of every engine.
+  task automatic fill_channel(int channel);
+    int per_engine [4];
+    int guard = 0;
+    for (int i = 0; i < ENGINES * CONTEXTS + 8; i++)
+      stream_add(pick(1 << GROUP_V6_WORKLOAD, channel, PICK_ANY), fresh_tag());
+    while (fab_count[channel] < ENGINES * CONTEXTS) begin
+      @(posedge clk_core);
+      if (++guard > 8 * ENGINES * CONTEXTS)
+        fail($sformatf("only %0d requests reached channel %0d with every answer held back", fab_count[channel],
+                       channel));
+    end
+    core_wait(200);
+    held_by_engine(channel, per_engine);
+    $display("requests waiting on channel %0d by engine: %0d %0d %0d %0d", channel, per_engine[0], per_engine[1],
+             per_engine[2], per_engine[3]);
+    for (int e = 0; e < ENGINES; e++)
+      if (per_engine[e] != CONTEXTS)
+        fail($sformatf("engine %0d has %0d requests waiting on channel %0d, expected one for each of its %0d contexts",
+                       e, per_engine[e], channel, CONTEXTS));
+    if (fab_count[channel] != ENGINES * CONTEXTS)
+      fail($sformatf("%0d requests waiting on channel %0d, more than the contexts", fab_count[channel], channel));
+  endtask
+
+  function automatic void held_by_engine(int channel, output int per_engine [4]);
+    for (int e = 0; e < 4; e++) per_engine[e] = 0;
+    for (int i = 0; i < fab_count[channel]; i++) per_engine[fab_tag[channel][i][8:7]]++;
+  endfunction
+
+  // With every context waiting on one channel, the first answers of each engine arrive while
+  // chN_req_ready is low, so each engine holds one request and parks the others. Once the channel
+  // opens, the engines must take turns.
+  task automatic engines_in_turn(int channel, int steps);
+    int released = 0;
+    int delivered;
+    int per_engine [4];
+    int guard = 0;
+    string engines_text = "";
+
+    req_closed[channel] = 1'b1;
+    in_order = 1'b0;
+    for (int i = 0; i < fab_count[channel]; i++)
+      if (int'(fab_tag[channel][i][6:0]) < steps) begin
+        fab_due[channel][i] = core_cycle;
+        released++;
+      end
+    if (released != ENGINES * steps) fail($sformatf("%0d held requests released, expected %0d", released, ENGINES * steps));
+    delivered = count_delivered;
+    while (count_delivered - delivered < released) begin
+      @(posedge clk_core);
+      if (++guard > 4 * released) fail("the released answers were not all taken");
+    end
+    core_wait(40);
+
+    engine_log_channel = channel;
+    engine_log_count = 0;
+    engine_log_on = 1'b1;
+    req_closed[channel] = 1'b0;
+    guard = 0;
+    while (engine_log_count < released) begin
+      @(posedge clk_core);
+      if (++guard > 8 * released)
+        fail($sformatf("%0d of %0d child requests left channel %0d after it opened", engine_log_count, released, channel));
+    end
+    engine_log_on = 1'b0;
+    in_order = 1'b1;
+
+    // The first two waited in the channel's output register and skid. In the next half of the
+    // requests round-robin order gives each engine a quarter, and a fixed priority the last engine none.
+    for (int e = 0; e < 4; e++) per_engine[e] = 0;
+    for (int i = 0; i < released; i++) engines_text = {engines_text, $sformatf("%0d", engine_log[i])};
+    for (int i = 2; i < 2 + released / 2; i++) per_engine[engine_log[i]]++;
+    $display("engines of the first %0d requests on channel %0d after it opened: %s", released, channel, engines_text);
+    for (int e = 0; e < ENGINES; e++)
+      if (per_engine[e] < steps / 4)
+        fail($sformatf("engine %0d sent %0d of requests 2 to %0d on channel %0d, so the engines did not take turns (%s)",
+                       e, per_engine[e], 1 + released / 2, channel, engines_text));
+  endtask
+
+  function automatic bit [511:0] stale_node();
+    bit [511:0] data = rnd_wide();
+    data[126:0] = 127'd1;
+    data[255:128] = '0;
+    data[315:288] = STALE_RESULT;
+    return data;
+  endfunction
+
+  // The answers to requests from before the reset are all due now. They leave in falling tag order,
+  // so the low contexts of engine 0, which new lookups take first, are answered last.
+  function automatic void answer_old_requests(int channel);
+    int count = fab_count[channel];
+    int order [$];
+    bit [27:0] node [FABRIC_DEPTH];
+    bit [15:0] tag [FABRIC_DEPTH];
+    for (int t = 4 * CONTEXTS - 1; t >= 0; t--)
+      for (int i = 0; i < count; i++)
+        if (fab_kind[channel][i] == BEFORE_RESET && int'(fab_tag[channel][i][8:0]) == t) order.push_back(i);
+    if (order.size() != count)
+      fail($sformatf("%0d of %0d waiting requests on channel %0d are old ones with distinct tags", order.size(),
+                     count, channel));
+    for (int i = 0; i < count; i++) begin
+      node[i] = fab_node[channel][order[i]];
+      tag[i] = fab_tag[channel][order[i]];
+    end
+    for (int i = 0; i < count; i++) begin
+      fab_node[channel][i] = node[i];
+      fab_tag[channel][i] = tag[i];
+      fab_due[channel][i] = core_cycle;
+      fab_kind[channel][i] = BEFORE_RESET;
+      fab_data[channel][i] = stale_node();
+    end
+  endfunction
+
+  // One IPv6 subtree on channel 0 at the rate of one engine, a lookup every eight cycles. With a
+  // 60-cycle fabric engine 0 fills to about 67 contexts, and at 24 cycles the contexts beyond the
+  // loop wait as queued answers. ch0_req_ready then falls for six cycles and contexts park. Lookups
+  // go on at the same rate while each one is held to a latency bound.
+  task automatic test_parked_load();
+    bit [31:0] parked_before;
+    bit [31:0] parked_after;
+    int stall_end;
+    int queued;
+
+    start_up();
+    ideal_fabric();
+    latency_min = 60;
+    latency_max = 60;
+    lkp_interval = 8;
+    // Each of the eight steps waits at most for one answer to every other context of its engine,
+    // the fabric latency and the step limit. Intake and result merge take a few more cycles.
+    latency_bound = 8 * (CONTEXTS + 60 + STEP_LIMIT) + 32;
+    for (int i = 0; i < 1500; i++) stream_add(pick(1 << GROUP_V6_WORKLOAD, 0, PICK_ANY), fresh_tag());
+    core_wait(2000);
+    latency_min = 24;
+    latency_max = 24;
+    core_wait(1000);
+    queued = due_count(0);
+    reg_read(REG_PARKED, parked_before);
+
+    req_closed[0] = 1'b1;
+    core_wait(6);
+    req_closed[0] = 1'b0;
+    stall_end = stream_pos;
+    core_wait(60);
+    reg_read(REG_PARKED, parked_after);
+    if (parked_after == parked_before) fail("no context parked while ch0_req_ready was low");
+
+    // every lookup accepted by the end of the stall finishes while lookups are still offered
+    while (oldest_open < stall_end) begin
+      @(posedge clk_core);
+      if (stream_pos >= stream_len)
+        fail($sformatf("the lookups ran out while lookup tag %h from before the stall had no result",
+                       stream_tag[oldest_open]));
+    end
+    $display("answers waiting on channel 0 before the stall: %0d; contexts parked in the stall: %0d",
+             queued, parked_after - parked_before);
+    $display("lookups from before the stall finished by core cycle %0d, with %0d lookups still to offer",
+             core_cycle, stream_len - stream_pos);
+    wait_quiet(40000);
+    check_counters("parked contexts under load");
+    $display("longest lookup latency %0d cycles, bound %0d", lookup_latency_worst, latency_bound);
+  endtask
+
+  function automatic int due_count(int channel);
+    int due = 0;
+    for (int i = 0; i < fab_count[channel]; i++) if (fab_due[channel][i] <= core_cycle) due++;
+    return due;
+  endfunction
+
   task automatic run_test();
     case (test_name)
       "smoke":         test_smoke();
@@ -1847,11 +2159,15 @@ module tb_housefly_lpm;
       "finite_buffer": test_finite_buffer();
       "mixed":         test_mixed();
       "workload":      test_workload();
+      "reset_drain":   test_reset_drain();
+      "parked_load":   test_parked_load();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
 
   initial begin
+    string tests [$];
+    int first;
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     rng_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) << 17) ^ 64'(test_name.len() * 7919);
@@ -1860,7 +2176,24 @@ module tb_housefly_lpm;
     cycle_limit = 400000;
     init_state();
     load_cases();
-    run_test();
+
+    // +test=A,B runs A and then B, with a clk_core reset and the default settings between them
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        wait_quiet(1000);
+        core_reset(4);
+        default_settings();
+      end
+      test_name = tests[i];
+      run_test();
+    end
     finish_checks();
     if (!failed) begin
       print_coverage();
