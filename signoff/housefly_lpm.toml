@@ -1,10 +1,9 @@
 include = "signoff/housefly_lpm.limits.toml"
 design = "design.json"
 
-# The timing audit searches from each of the 3,705 ports in turn, before and after the exceptions. On
-# the first full pass it was about two thirds through the first search after 33 minutes, so a mode
-# needs more than the standard hour.
-patience = 3
+# The timing audit searches from each of the 3,705 ports in turn, before and after the exceptions, at
+# about 40 ports a minute for each mode, so it needs over three hours.
+patience = 5
 
 [files]
 synth = "build/flow/synth/housefly_lpm.v"
