@@ -23,7 +23,7 @@ include tools/equiv.mk
 include tests/checks.mk
 
 .PHONY: all kit synth floorplan pdn global-place place clock route eco final gds measure clock-report \
-	picture final-picture power-sources \
+	picture final-picture doc-picture power-sources \
 	check-stack check-floorplan check-placed early ci ci-model ci-flow ci-signoff signoff clean-flow FORCE
 
 all: place picture power-sources
@@ -160,6 +160,12 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_ROUTES=1 PICTURE_WIDTH=800 FLOW_KIT_DIR=$(KIT_DIR) \
 		PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath $@) openroad -gui -exit flow/picture.tcl \
 		> $(LOG_DIR)/final_picture.log 2>&1
+
+# The README's picture of the routed layout, committed in doc/figures.
+doc-picture: $(FLOW_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTES=1 PICTURE_WIDTH=480 FLOW_KIT_DIR=$(KIT_DIR) \
+		PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath doc/figures/layout.png) \
+		openroad -gui -exit flow/picture.tcl > $(LOG_DIR)/doc_picture.log 2>&1
 
 # GDS
 # KLayout streams the final DEF with the derived layer map and merges the cells' layouts.
