@@ -5,7 +5,8 @@ The first whole sign-off run read a static drop of 148% on VDD (1.04 V) and 143%
 limit of 3% (21 mV) on each rail, at 108 mW and 0.7 V. The macros draw 83 mW of it: each context
 memory 8.56 mW (12.2 mA) and each root table 7.09 mW. We rebuilt the grid script and the feed
 points and judged each step at placement. The drop is now 6.6% on VDD and 7.0% on VSS by our own
-estimate, so the limit is still missed.
+estimate at placement, and 6.35% and 5.92% by the sign-off run on the routed layout, so the limit is
+still missed.
 
 The estimate runs the layout tool's ``analyze_power_grid`` on the placed database with the sign-off
 check's resistances, the macro powers above, and 25 mW of cells spread in proportion to the
@@ -73,7 +74,7 @@ six feed rows for each net                                           6.7%, 6.8% 
 M6 sparser in the band, context stacks at every second bar, root     9.3%, 8.0%      0
 stacks at every sixteenth bar in the band
 root stacks at every eighth bar in the band                          6.8%, 7.8%      0
-five feed columns, the first at the west root table                 6.6%, 7.0%      0
+five feed columns, the first at the west root table                  6.6%, 7.0%      0
 root stacks at every sixteenth bar in the band (kept)                not estimated   1
 ===================================================================  ==============  ========
 
@@ -111,7 +112,7 @@ figure                          old grid               new grid
 ==============================  =====================  ====================
 VDD worst, average (estimate)   1.89 V, 146 mV         46.2 mV, 15.4 mV
 VSS worst, average (estimate)   1.84 V, 104 mV         48.8 mV, 14.7 mV
-VDD, VSS worst (sign-off)       148%, 143%             not run
+VDD, VSS worst (sign-off)       148%, 143%             6.35%, 5.92%
 largest wire current            24.5 mA                7.5 mA
 feed points, VDD and VSS        24 and 20              30 and 30
 strap share M6                  7.6%                   16.0%
@@ -144,18 +145,34 @@ Report lines of the kept grid::
 
 ``make power-sources`` wrote the new ``[power]`` sources of the sign-off configuration.
 
+Sign-off
+--------
+
+The whole sign-off run of the second full pass (commit 929d494) read 6.35% on VDD (44.5 mV) and
+5.92% on VSS (41.4 mV), both at engine 2's key memory, and found no marker of V1.S.3 or V6.M6.EN.1
+in its 83 DRC windows. Our estimate of the same routed database read 8.3% and 7.0%, so it errs high
+by about a fifth. Sorted by the distance to the nearest VDD feed point, the cells' drop on VDD
+was::
+
+    distance   cells   mean drop   worst drop
+    0-2 um       439      3.7 mV       9.2 mV
+    4-6 um     2,190      8.8 mV      23.9 mV
+    8-10 um    4,088     11.4 mV      25.5 mV
+    14-16 um   7,250     13.5 mV      38.3 mV
+    20-22 um   6,532     13.6 mV      44.5 mV
+
+So the typical cell meets the limit, and most of its drop comes within 10 um of the point feed. The
+misses lie in the column between the root tables and the third feed column (x = 60 to 80 um), which
+holds the west context memories and the first pass-through stage and is fed from the east only. A
+feed array shifted so that a column lies over those memories was estimated too: with four columns
+in place of five it read 9.3% and 7.8% (origin at 30 um), and 8.9% and 11.7% with the rows moved as
+well, so the five-column array stays.
+
 Not checked
 -----------
 
-- The limit is not met: 6.6% and 7.0% against 3%. The best grid seen read 6.0% on both nets but
-  left 9 edges over. Every further step that lowered the drop took routing capacity, and the margin
-  at global route is one or two edges, as in *Root column congestion*.
-- No sign-off ``ir`` run on the new grid. It needs the final layout, and a clean build still stops
-  at the clock stage (``make-final`` in signoff/pending).
-- No DRC run on the new shapes: the M2 end caps, the 544 by 32 nm V6 bar cuts at the crossings and
-  the M6 straps over the macros. V1.S.3 and V6.M6.EN.1 should be gone, but that is unproven. The
-  router's own check is clean.
-- The detailed route above ran on the placed database without a clock tree. Timing after the tree
-  and routing with it were not run.
-- The ``ir`` and ``drc`` entries of signoff/pending still give the first sign-off run's figures
-  and the old grid's causes.
+- The limit is not met. The best grid seen at placement read 6.0% on both nets by the estimate but
+  left 9 edges over. Every further step that lowered the drop took routing capacity.
+- DRC covered 83 of the die's 414 windows.
+- Strap share is measured as tracks that any long strap comes near anywhere on the die, so a strap
+  over the memory columns alone counts as fully as one across the die.

@@ -28,6 +28,14 @@ first full pass             repair, fill    +25.6    0        +10.2   --        
 first full pass             final           +25.6    0        +10.2   --        0     61,038  9,296
 first sign-off run          sign-off        +49      0        +12.5   --        87    61,038  9,296
 power grid rework           place, repair   +31.0    0        --      0         --    54,415  8,687
+second full pass            synthesis       +5       0        --      --        --    45,661  6,825
+second full pass            global place    -36.4    -1,817   -4.5    --        --    --      --
+second full pass            place, repair   +34.2    0        +9.6    --        --    53,943  8,662
+second full pass            clock tree      +24.6    0        +10.0   --        --    58,815  9,184
+second full pass            global route    +25.1    0        -6.5    1         --    58,815  --
+second full pass            detailed route  +38.0    0        -6.7    --        0     58,815  --
+second full pass            repair, fill    +37.8    0        +9.8    --        0     60,699  9,337
+second sign-off run         sign-off        +49.3    0        +10.2   --        0     60,699  9,337
 ==========================  ==============  =======  =======  ======  ========  ====  ======  =========
 
 Synthesis slack is the synthesis tool's own estimate of the layout. In the first full pass the
@@ -40,3 +48,5 @@ drive scan_out across the die set its WNS; placement repair buffers them. Record
   and *Clock tree* for the decisions it took.
 - the power grid rework: *Power grid*. Its overflow is that of a global route of the placed
   database, before any clock tree.
+- the second full pass and its sign-off run: *Second full pass and sign-off run* (DRC there counts
+  the judged rules in 83 of 414 windows).
