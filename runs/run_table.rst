@@ -35,7 +35,7 @@ second full pass            clock tree      +24.6    0        +10.0   --        
 second full pass            global route    +25.1    0        -6.5    1         --    58,815  --
 second full pass            detailed route  +38.0    0        -6.7    --        0     58,815  --
 second full pass            repair, fill    +37.8    0        +9.8    --        0     60,699  9,337
-second sign-off run         sign-off        +49.3    0        +10.2   --        0     60,699  9,337
+second sign-off run         sign-off        +49.2    0        +8.3    --        0     60,699  9,337
 ==========================  ==============  =======  =======  ======  ========  ====  ======  =========
 
 Synthesis slack is the synthesis tool's own estimate of the layout. In the first full pass the

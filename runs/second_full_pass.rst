@@ -4,7 +4,11 @@ Second full pass and sign-off run
 The first full pass left a clean ``make final`` stopping at the clock stage, scan_out unknown after
 reset in the final netlist, a static drop of 148% and two grid DRC rules, and its sign-off run never
 reached a verdict. This pass rebuilt everything from commit 929d494 (RTL with the restarting drain
-window) and ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on it, own checks included.
+window) and ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on it, own checks included. The
+sign-off run took 121 minutes, 120 of them in the constraint audit of each mode, and ended::
+
+    SIGNOFF FAIL housefly_lpm (not signed off): 26 passed; failed: drc; open: ir; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
 
 Changes
 -------
@@ -50,15 +54,18 @@ Sign-off
 =============  ======  =============================================================
 check          result  figure or reason
 =============  ======  =============================================================
-slack          pass    setup +49.3 ps at SS, hold +10.2 ps at FF, both modes
-bench          pass    16 of 16 items, steps a cycle 4.000
+slack          pass    setup +49.2 ps at SS, hold +8.3 ps at FF, both modes
+clocks, sdc    pass    clk_core skew 21.4 ps, port skew 8.2 ps
+constrained,   pass    14 exceptions over 340 endpoints
+exceptions
+bench, goals   pass    16 of 16 items, steps a cycle 4.000, IPv4 lookups a cycle 1.000
 gatesim        pass    24 of 24
-coverage       pass    lines and branches over 90%
+coverage       pass    lines and branches 100%
 mutants        pass    28 of 30 caught over all modules, 20 of 20 in control logic
 equiv, rtl     pass
 crossings      pass    5 of 5
-lvs, routing   pass
-power          pass    108 mW at TT
+lvs, routing   pass    router violations 0
+power          pass    107.9 mW at TT, 82.7 mW of it in the memories
 ir             open    6.35% on VDD, 5.92% on VSS (limit 3%)
 drc            fail    no marker of a judged rule in 83 of 414 windows; the two grid
                        rows in signoff/pending had nothing left under them

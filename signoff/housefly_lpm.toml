@@ -1,9 +1,9 @@
 include = "signoff/housefly_lpm.limits.toml"
 design = "design.json"
 
-# The timing audit searches from each of the 3,705 ports in turn, before and after the exceptions, at
-# about 40 ports a minute for each mode, so it needs over three hours.
-patience = 5
+# The timing audit searches from each port in turn, before and after the exceptions, at about 35
+# ports a minute. On the second full pass it took 120 minutes in each mode, over the standard hour.
+patience = 3
 
 [files]
 synth = "build/flow/synth/housefly_lpm.v"
