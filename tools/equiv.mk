@@ -5,10 +5,14 @@ EQUIVALENCE := tclsh tools/equiv.tcl
 EQUIV_NETLIST := $(FLOW_DIR)/place.v
 EQUIV_HINTS := $(dir $(NETLIST))hints
 
-.PHONY: equiv equiv-damaged
+.PHONY: equiv equiv-final equiv-damaged
 
 equiv: $(FLOW_DIR)/place.odb $(NETLIST) $(RTL_FILES)
 	KIT_DIR=$(KIT_DIR) $(EQUIVALENCE) $(EQUIV_NETLIST) $(FLOW_DIR)/equiv $(EQUIV_HINTS)
+
+# The routed netlist of the final stage, for the sign-off target.
+equiv-final: $(FLOW_DIR)/final.odb $(NETLIST) $(RTL_FILES)
+	KIT_DIR=$(KIT_DIR) $(EQUIVALENCE) $(FLOW_DIR)/final.v $(FLOW_DIR)/equiv_final $(EQUIV_HINTS)
 
 # The same check on a copy with one gate changed, which has to end as not equivalent.
 equiv-damaged: $(FLOW_DIR)/place.odb $(NETLIST) $(RTL_FILES)
