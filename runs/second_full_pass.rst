@@ -46,7 +46,9 @@ repair, fill, final    +37.8    0        +9.8    --        0     60,699  9,337
 Synthesis slack is the synthesis tool's estimate. Cells count neither taps (4,746), fill nor macros.
 Utilization is 49.2%, SLVT 4.4% of cells, strap share 16.0% on M6 and 19.7% on M7, clk_core skew
 22.8, 16.7 and 18.6 ps at SS, TT and FF (``make measure``, all targets met). The four-state netlist
-check (14 of 14) and the scan shift through all 16 chains (17 of 17) pass.
+check (14 of 14) and the scan shift through all 16 chains (17 of 17) pass. The equivalence checker
+proves the routed netlist equal to the RTL, with scan held off, in 24 s (``make equiv-final``, run
+after the sign-off run and now part of ``make signoff``).
 
 Sign-off
 --------
