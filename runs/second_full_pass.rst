@@ -3,9 +3,10 @@ Second full pass and sign-off run
 
 The first full pass left a clean ``make final`` stopping at the clock stage, scan_out unknown after
 reset in the final netlist, a static drop of 148% and two grid DRC rules, and its sign-off run never
-reached a verdict. This pass rebuilt every stage from synthesis on, at commit 929d494 (RTL with the restarting drain
-window) and ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on it, own checks included. The
-sign-off run took 121 minutes, 120 of them in the constraint audit of each mode, and ended::
+reached a verdict. This pass rebuilt every stage from synthesis on, at commit 929d494 (RTL with the
+restarting drain window) and ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on it, own checks
+included. The sign-off run took 121 minutes, 120 of them in the constraint audit of each mode, and
+ended::
 
     SIGNOFF FAIL housefly_lpm (not signed off): 26 passed; failed: drc; open: ir; not applicable:
     frozen, antenna, rebuilt, levels, faults, record
