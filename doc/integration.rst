@@ -13,10 +13,11 @@ control port on the west edge. The edge-router derivative is built on a seven-la
 These notes give what the chip needs to place, time, power and test a slice. Function, formats and
 registers are in :doc:`spec` and :doc:`interface`, and the exact pin bands are in :doc:`pin_map`.
 
-The block is signed off at commit 83661a6: ``make signoff`` on a clean checkout gave SIGNOFF PASS
-and passed the project's own checks (record *Closure run*). Every figure below comes from that
-layout unless it names another run, and each run has a record of that title in ``runs/``. No
-release has been cut yet.
+The block is signed off at commit f47e778, release 1.0 (tag ``v1.0``): on a clean checkout,
+``make signoff`` and ``signoff run --release`` both gave SIGNOFF PASS, and the project's own checks
+passed (record *Release 1.0*). That build reproduced the layout of the closure run of commit
+83661a6 exactly (record *Closure run*). Every figure below comes from that layout unless it names
+another run, and each run has a record of that title in ``runs/``.
 
 Outline and pins
 ================
@@ -206,6 +207,12 @@ check that it reads the views as we do. Each Liberty model was written in a sess
 alone and without the driving cell on the clock port, and ``make handoff`` compares its port slacks
 with the flat netlist's. In flat timing of the chip the chip's constraints govern, and the block's
 port delays are not read.
+
+The models carry no bound on the two reset ports: the SDC times them by a maximum delay to the
+first synchroniser stage, and the timing-model writer leaves out path exceptions that name an end
+point. On the release build the models' reset slack was 140 to 234 ps larger than the netlist's
+(record *Release 1.0*), and ``make handoff`` prints that difference as a note without judging it.
+The chip therefore times the reset wires from the netlist, the SPEF and the SDC.
 
 Scan
 ====

@@ -58,6 +58,7 @@ closure run                 global route    --       --       --      34        
 closure run                 detailed route  +33.0    0        --      --        0     --      --
 closure run                 repair, fill    +32.7    0        +10.1   --        0     60,581  9,301
 closure run                 sign-off        +40.4    0        +6.0    --        0     60,581  9,301
+release 1.0                 sign-off        +40.4    0        +6.0    --        0     60,581  9,301
 ==========================  ==============  =======  =======  ======  ========  ====  ======  =========
 
 Synthesis slack is the synthesis tool's own estimate of the layout. In the first full pass the
@@ -77,3 +78,6 @@ drive scan_out across the die set its WNS; placement repair buffers them. Record
 - the layouts of the static drop closure (memory clock gates, memories under a feed column, M6 and
   feed offset) and the closure run, which rebuilt commit 83661a6 from a clean checkout: *Static drop
   closure* and *Closure run*.
+- release 1.0, which rebuilt commit f47e778 from a clean checkout, reproduced the closure run's
+  layout exactly (so its stage rows equal the closure run's) and ran ``make signoff`` and the release
+  run on it: *Release 1.0*.
