@@ -13,11 +13,12 @@ control port on the west edge. The edge-router derivative is built on a seven-la
 These notes give what the chip needs to place, time, power and test a slice. Function, formats and
 registers are in :doc:`spec` and :doc:`interface`, and the exact pin bands are in :doc:`pin_map`.
 
-Release 1.0 is signed off at commit f47e778 (tag ``v1.0``): on a clean checkout, ``make signoff``
+Release 1.1 is signed off at commit 52a3db8 (tag ``v1.1``): on a clean checkout, ``make signoff``
 and ``signoff run --release`` both gave SIGNOFF PASS, and the project's own checks passed (record
-*Release 1.0*). Release 1.1 is the layout of commit ee0c0fd (record *Release 1.1*). Every figure
-below comes from the release 1.1 layout unless it names another run, and each run has a record of
-that title in ``runs/``.
+*Release 1.1*). Its layout is that of commit ee0c0fd byte for byte. Release 1.0 is signed off at
+commit f47e778 (tag ``v1.0``) in the same way (record *Release 1.0*). Every figure below comes from
+the release 1.1 layout unless it names another run, and each run has a record of that title in
+``runs/``.
 
 Release 1.1 is a drop-in replacement for release 1.0. The chip sees these changes:
 

@@ -31,6 +31,50 @@ check, CI and documents. ``make handoff`` on this layout read every view back cl
 all 3,707 pins equal release 1.0's, all 929 M4 and 1,546 M5 pins are open, and the timing models
 come within 1.1 ps of the netlist at the ports.
 
+Release run
+-----------
+
+Release 1.1 is cut from commit 52a3db8, tagged ``v1.1``. That commit differs from commit ee0c0fd in
+the repair round's comment, the hand-off timing check, CI and documents; no RTL, constraint, flow
+setting or stage input that changes the layout.
+
+The runs below were made on a clean checkout of commit 52a3db8 with an empty build folder, one after
+the other, in the same checkout and build folder, with 8 threads.
+
+- ``make signoff THREADS=8`` rebuilt every stage from synthesis to the filled GDS in 119 minutes
+  (7,156 s). The synthesis netlist, the final DEF and the final netlist equal those of the ee0c0fd
+  build byte for byte, and the GDS differs only in the date stamps of its library and structure
+  headers (records BGNLIB and BGNSTR, compared record by record). Every own check passed, and the
+  sign-off command gave **SIGNOFF PASS**, 30 passed; not applicable: lock, frozen, antenna, levels.
+  Its record check compared the run's figures with ``runs/signoff.csv`` and passed 22 of 22 items;
+  every figure equals the ee0c0fd run's. The checkout had no copy of the locked limits beside it, so
+  the lock check had nothing to compare there.
+- ``make handoff THREADS=8`` (11 minutes) read every view back clean, and every view equals the one
+  written from the working build byte for byte (abstract, netlists, timing models and parasitics).
+- ``signoff run signoff/housefly_lpm.toml --release -j 8`` then judged the same build. A first start
+  of it was stopped after six minutes, because its lock check again had nothing to compare; the
+  checkout was moved beside the locked limits (the build folder stays where it was, and the kit
+  names its files relatively) and the run started again. It took 125 minutes (7,488 s); the constraint audit ended 7,316 s into the run. Verdict:
+  **SIGNOFF PASS**, with 31 checks passed and three not applicable: frozen (nothing is frozen),
+  antenna (the kit has no antenna rules) and levels (no hardened block). The lock check compared
+  the project with the locked limits and testbench and passed, ``signoff/pending`` is empty, and
+  the report lists no check as not run. The record check passed 22 of 22 items, and every figure
+  equals that of the ``make signoff`` runs of both commits.
+- ``.ci/run`` on a fresh clone of commit 52a3db8 with an empty home folder passed in 13 minutes.
+
+Report lines of the release run::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 377 s
+    PASS  power        4 of 4 items passed, 1192 s
+    PASS  ir           2 of 2 items passed, 1534 s
+    PASS  drc          3 of 3 items passed, 1898 s
+    PASS  mutants      2 of 2 items passed, 2010 s
+    PASS  sdc          21 of 21 items passed, 7316 s
+    PASS  faults       3 of 3 items passed, 162 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS housefly_lpm: 31 passed; not applicable: frozen, antenna, levels
+
 What changed
 ------------
 
@@ -188,8 +232,6 @@ README shows where each engine's logic lies.
 What is open
 ------------
 
-- The release run (``signoff run --release``) has not run on this layout, and the tag ``v1.1`` is
-  not set.
 - The clock stage's setup repair puts in hold buffers of its own (156 here).
 - By the census's estimate 1,630 hold buffers could still go with 5 ps kept, 1,043 of them on the
   channel response inputs. The trim's one-at-a-time rule leaves them.

@@ -96,4 +96,6 @@ drive scan_out across the die set its WNS; placement repair buffers them. Record
   script changed, and its feed offset window: *Drop margin*. Only the power, ir, grid and DRC checks
   of the sign-off command ran on it.
 - release 1.1, built from a clean checkout of commit ee0c0fd by ``make signoff``: *Release 1.1*. The
-  clock stage repairs no hold any more, so its hold column is negative until the repair round.
+  clock stage repairs no hold any more, so its hold column is negative until the repair round. The
+  clean checkout of commit 52a3db8, tagged ``v1.1``, rebuilt the same layout byte for byte, so its
+  stage rows equal these; its ``make signoff`` and release run are in the same record.
