@@ -54,9 +54,10 @@ the other, in the same checkout and build folder, with 8 threads.
 - ``signoff run signoff/housefly_lpm.toml --release -j 8`` then judged the same build. A first start
   of it was stopped after six minutes, because its lock check again had nothing to compare; the
   checkout was moved beside the locked limits (the build folder stays where it was, and the kit
-  names its files relatively) and the run started again. It took 125 minutes (7,488 s); the constraint audit ended 7,316 s into the run. Verdict:
-  **SIGNOFF PASS**, with 31 checks passed and three not applicable: frozen (nothing is frozen),
-  antenna (the kit has no antenna rules) and levels (no hardened block). The lock check compared
+  names its files relatively) and the run started again. It took 125 minutes (7,488 s); the
+  constraint audit ended 7,316 s into the run. Verdict: **SIGNOFF PASS**, with 31 checks passed
+  and three not applicable: frozen (nothing is frozen), antenna (the kit has no antenna rules) and
+  levels (no hardened block). The lock check compared
   the project with the locked limits and testbench and passed, ``signoff/pending`` is empty, and
   the report lists no check as not run. The record check passed 22 of 22 items, and every figure
   equals that of the ``make signoff`` runs of both commits.
