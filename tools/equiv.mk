@@ -3,7 +3,8 @@
 # NETLIST, and the placed netlist is compared.
 EQUIVALENCE := tclsh tools/equiv.tcl
 EQUIV_NETLIST := $(FLOW_DIR)/place.v
-EQUIV_HINTS := $(dir $(NETLIST))hints
+EQUIV_HINTS ?= $(dir $(NETLIST))hints
+EQUIV_DESIGN ?= design.json
 
 .PHONY: equiv equiv-final equiv-damaged
 
@@ -15,7 +16,7 @@ equiv: $(FLOW_DIR)/place.odb $(NETLIST) $(RTL_FILES)
 EQUIV_FINAL_DEPS ?= $(FLOW_DIR)/final.odb $(NETLIST) $(RTL_FILES)
 
 equiv-final: $(EQUIV_FINAL_DEPS)
-	KIT_DIR=$(KIT_DIR) $(EQUIVALENCE) $(FLOW_DIR)/final.v $(FLOW_DIR)/equiv_final $(EQUIV_HINTS)
+	DESIGN_JSON=$(EQUIV_DESIGN) KIT_DIR=$(KIT_DIR) $(EQUIVALENCE) $(FLOW_DIR)/final.v $(FLOW_DIR)/equiv_final $(EQUIV_HINTS)
 
 # The same check on a copy with one gate changed, which has to end as not equivalent.
 equiv-damaged: $(FLOW_DIR)/place.odb $(NETLIST) $(RTL_FILES)

@@ -41,16 +41,25 @@ foreach path [list design.json $netlist $hints_dir/hints.lec $kit_dir/kit.tcl] {
 }
 
 # DESIGN
-set design [json::json2dict [read_text design.json]]
+# DESIGN_JSON names another description, such as that of a patched copy of the RTL.
+set design_file design.json
+if {[info exists env(DESIGN_JSON)] && $env(DESIGN_JSON) ne ""} { set design_file $env(DESIGN_JSON) }
+set design [json::json2dict [read_text $design_file]]
 set top [dict get $design top]
 set rtl_files [dict get $design files]
 set scan_ports {scan_out}
 
 source $kit_dir/kit.tcl
 set cell_libraries $kit_libs(SS)
-set clock_gate_cell ICGx1_ASAP7_75t_R
-if {[catch {exec zgrep -l -E "cell *\\( *$clock_gate_cell *\\)" {*}$cell_libraries} clock_gate_libraries]} {
-    fail "no library of the kit holds $clock_gate_cell"
+# Libraries of the cells that the RTL instantiates: the clock gate and the revision ties.
+set clock_gate_libraries {}
+foreach cell {ICGx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R} {
+    if {[catch {exec zgrep -l -E "cell *\\( *$cell *\\)" {*}$cell_libraries} found]} {
+        fail "no library of the kit holds $cell"
+    }
+    foreach library $found {
+        if {$library ni $clock_gate_libraries} { lappend clock_gate_libraries $library }
+    }
 }
 
 # WORK FOLDER

@@ -4,18 +4,19 @@
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
 LAYOUT_OPTIONS := tools/layout_options.tcl
+ECO_OPTIONS := tools/eco_options.tcl
 
 # SYNTHESIS
-# synth_command OUT_DIR
+# synth_command OUT_DIR [RTL_FILES]
 define synth_command
-$(SYNTHESIS) tools/synth.tcl $(1) $(THREADS) $(KIT_DIR) $(SDC_FUNC) $(RTL_FILES)
+$(SYNTHESIS) tools/synth.tcl $(1) $(THREADS) $(KIT_DIR) $(SDC_FUNC) $(or $(2),$(RTL_FILES))
 endef
 
 # LAYOUT
 # layout_command SCRIPT, with the stage's variables in front
 define layout_command
 FLOW_KIT_DIR=$(KIT_DIR) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS) FLOW_SDC="$(SDC_FUNC)" \
-FLOW_NETLIST=$(NETLIST) FLOW_TOOL_OPTIONS=$(LAYOUT_OPTIONS) $(LAYOUT) -exit $(1)
+FLOW_NETLIST=$(NETLIST) FLOW_TOOL_OPTIONS=$(LAYOUT_OPTIONS) FLOW_ECO_OPTIONS=$(ECO_OPTIONS) $(LAYOUT) -exit $(1)
 endef
 
 # HAND-OFF VIEWS
