@@ -8,7 +8,7 @@ read_spef $flow_dir/eco.spef
 # stand far past its margin, most behind input ports that feed several channels (a median of 32 ps
 # on the channel response inputs of one layout, whose hold buffers rose from 2,790 to 4,411 with the
 # same netlist). A buffer goes when the worst hold path through it keeps 8 ps after losing the
-# buffer's delay, the largest slack first, each on the timing left by the removals before it. The
+# buffer's delay, the largest slack first, each on the timing left by the removals before it.
 # The 3 ps over the margin cover the load that a removal moves onto the driver before it.
 global_route -start_incremental
 set spare {}
