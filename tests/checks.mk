@@ -12,6 +12,7 @@ CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/e
 THRESHOLD_CELLS := $(CHECK_DIR)/cells/threshold_cells.v
 NETLIST_OPTIONS = $(call netlist_options,$(CELL_MODELS))
 ALL_PASSED := '^[0-9]+ passed, 0 failed$$'
+MEMORY_FILES ?= tb/sim_files.f
 
 .PHONY: xcheck xcheck-netlist xcheck-damaged scan-shift scan-shift-damaged check-netlist-present memory-checks \
 	handoff-pins-damaged handoff-band-damaged merge-test merge-test-mutant
@@ -58,7 +59,7 @@ xcheck-damaged:
 memory-checks:
 	@mkdir -p $(CHECK_DIR)/memory
 	@failed=0; for test in smoke workload; do \
-		timeout $(CHECK_TIMEOUT) $(call sim_command,tb/sim_files.f,tb_housefly_lpm) +test=$$test \
+		timeout $(CHECK_TIMEOUT) $(call sim_command,$(MEMORY_FILES),tb_housefly_lpm) +test=$$test \
 			> $(CHECK_DIR)/memory/$$test.log 2>&1 || failed=1; \
 		grep -q '^BENCH PASS' $(CHECK_DIR)/memory/$$test.log && ! grep -q 'BENCH FAIL' $(CHECK_DIR)/memory/$$test.log \
 			|| { echo "memory-checks: $$test failed, see $(CHECK_DIR)/memory/$$test.log"; failed=1; }; \
@@ -110,9 +111,28 @@ scan-shift: check-netlist-present $(THRESHOLD_CELLS)
 	$(call scan_run,$(CHECK_NETLIST),$(CHECK_DIR)/scan)
 	python3 tests/scan/scan_chains.py judge $(CHECK_DIR)/scan $(CHECK_DIR)/scan/shift.log
 
-# The same check on two copies of the netlist, one with the scan inputs of two flops swapped and one
-# with a flop held out of shift. Each has to fail on some chains and pass on the others.
+# The same check on damaged copies of the netlist, one with the scan inputs of two flops swapped and
+# one with a flop held out of shift. Each has to fail on some chains and pass on the others.
 SCAN_DAMAGED := $(CHECK_DIR)/scan_damaged
+
+# A third copy tests the spare rule. Its first scan flop is renamed as a spare, which its chain has to
+# fail. Four flops on no chain are added: a spare clocked by a spare tie, which is left out, and three
+# that have to fail, a spare on clk_core, a spare on a tie net that a buffer also drives, and a flop
+# on the good tie net without a spare's name.
+SPARE_TIE_NET := spare_r00_c00_low
+SHORTED_TIE_NET := spare_r00_c03_low
+SPARE_TIED_PINS := .D($(SPARE_TIE_NET)), .SE($(SPARE_TIE_NET)), .SI($(SPARE_TIE_NET)), .QN()
+SPARE_DAMAGE := \
+	'  wire $(SPARE_TIE_NET);' \
+	'  wire $(SHORTED_TIE_NET);' \
+	'  TIELOx1_ASAP7_75t_R spare_r00_c00_tie_lo (.L($(SPARE_TIE_NET)));' \
+	'  TIELOx1_ASAP7_75t_R spare_r00_c03_tie_lo (.L($(SHORTED_TIE_NET)));' \
+	'  BUFx2_ASAP7_75t_R spare_r00_c03_buf (.A(clk_core), .Y($(SHORTED_TIE_NET)));' \
+	'  SDFHx1_ASAP7_75t_R spare_r00_c00_flop (.CLK($(SPARE_TIE_NET)), $(SPARE_TIED_PINS));' \
+	'  SDFHx1_ASAP7_75t_R spare_r00_c01_flop (.CLK(clk_core), $(SPARE_TIED_PINS));' \
+	'  SDFHx1_ASAP7_75t_R spare_r00_c03_flop (.CLK($(SHORTED_TIE_NET)), $(SPARE_TIED_PINS));' \
+	'  SDFHx1_ASAP7_75t_R tied_clock_flop (.CLK($(SPARE_TIE_NET)), $(SPARE_TIED_PINS));' \
+	'endmodule'
 
 scan-shift-damaged: check-netlist-present $(THRESHOLD_CELLS)
 	rm -rf $(SCAN_DAMAGED)
@@ -128,7 +148,20 @@ scan-shift-damaged: check-netlist-present $(THRESHOLD_CELLS)
 		> $(SCAN_DAMAGED)/hold/judge.log
 	grep FAIL $(SCAN_DAMAGED)/hold/judge.log
 	grep -q ': pass,' $(SCAN_DAMAGED)/hold/judge.log
-	@echo "the check failed on both damaged copies, as it must"
+	sed -e '0,/^\( SDFHx[0-9]_ASAP7_75t_[A-Z]* \)[^ ]* /s//\1spare_r00_c02_flop /' -e '/^endmodule/,$$d' \
+		$(CHECK_NETLIST) > $(SCAN_DAMAGED)/spare.v
+	printf '%s\n' $(SPARE_DAMAGE) >> $(SCAN_DAMAGED)/spare.v
+	grep -q '^ SDFHx[0-9]_ASAP7_75t_[A-Z]* spare_r00_c02_flop ' $(SCAN_DAMAGED)/spare.v
+	$(call scan_run,$(SCAN_DAMAGED)/spare.v,$(SCAN_DAMAGED)/spare)
+	! python3 tests/scan/scan_chains.py judge $(SCAN_DAMAGED)/spare $(SCAN_DAMAGED)/spare/shift.log \
+		> $(SCAN_DAMAGED)/spare/judge.log
+	grep FAIL $(SCAN_DAMAGED)/spare/judge.log
+	test $$(grep -c ': pass,' $(SCAN_DAMAGED)/spare/judge.log) -eq 15
+	grep -q '^chain [0-9]*: FAIL: 1 spare flops on the chain, first spare_r00_c02_flop$$' \
+		$(SCAN_DAMAGED)/spare/judge.log
+	grep -q '^flops outside the chains: FAIL: 3 scan flops unchained, 0 other flops, 1 spare flops left out$$' \
+		$(SCAN_DAMAGED)/spare/judge.log
+	@echo "the check failed on all three damaged copies, as it must"
 
 # HAND-OFF ABSTRACT
 # Two damaged copies of the hand-off abstract. In one, the first signal pin has moved by one track,

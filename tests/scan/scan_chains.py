@@ -24,6 +24,13 @@ INVERTER = re.compile(r"^(INV|CKINVDC)")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_OUT_GATE = "scan_out_gate_"
 
+# Spare flops sit on no chain. A flop is left out as a spare only when its name says so and its
+# clock pin is on a net that a spare tie cell alone drives.
+SPARE_FLOP = re.compile(r"spare_.*_flop")
+SPARE_TIE = "spare_"
+TIE_CELLS = ("TIEHIx1", "TIELOx1")
+OUTPUT_PINS = {"Y", "Q", "QN", "H", "L", "GCLK", "CON", "SN", "rd_out", "rdata_out"}
+
 
 # NETLIST
 def tokens(text):
@@ -45,7 +52,9 @@ class Netlist:
     def __init__(self, path):
         self.cells = {}
         self.pins = {}
+        self.pin_nets = {}
         self.aliases = []
+        self.inputs = set()
         self.parse(list(tokens(Path(path).read_text())))
 
     def parse(self, stream):
@@ -59,8 +68,12 @@ class Netlist:
 
         while position < len(stream):
             kind, value = stream[position]
-            if kind == "name" and value in ("module", "input", "output", "inout", "wire", "supply0",
-                                            "supply1", "tri"):
+            if kind == "name" and value == "input":
+                end = skip_statement(position)
+                self.inputs.update(name for kind, name in stream[position + 1:end] if kind == "name")
+                position = end
+            elif kind == "name" and value in ("module", "output", "inout", "wire", "supply0", "supply1",
+                                              "tri"):
                 position = skip_statement(position)
             elif kind == "name" and value == "endmodule":
                 return
@@ -88,6 +101,7 @@ class Netlist:
             raise SystemExit(f"netlist: no port list for {cell} {name}")
         index += 1
         pins = {}
+        pin_nets = {}
         while stream[index] != ("symbol", ")"):
             if stream[index] == ("symbol", ","):
                 index += 1
@@ -105,11 +119,13 @@ class Netlist:
                     depth -= 1
                 index += 1
             pins[pin] = self.net(stream[start:index])
+            pin_nets[pin] = self.members(stream[start:index])
             index += 1
         if stream[index + 1] != ("symbol", ";"):
             raise SystemExit(f"netlist: no end of instance {name}")
         self.cells[name] = CELL_SUFFIX.sub("", cell)
         self.pins[name] = pins
+        self.pin_nets[name] = pin_nets
         return index + 2
 
     # Concatenations reach only the memory macros, which no chain passes.
@@ -118,6 +134,46 @@ class Netlist:
         if not part or part[0] == ("symbol", "{"):
             return None
         return "".join(value for _, value in part)
+
+    # Every net that a connection names, concatenations included, for finding the drivers of a net
+    @staticmethod
+    def members(part):
+        if part and part[0] == ("symbol", "{"):
+            part = part[1:-1]
+        nets = []
+        current = []
+        for token in part + [("symbol", ",")]:
+            if token == ("symbol", ","):
+                if current and current[0][0] == "name":
+                    nets.append("".join(value for _, value in current))
+                current = []
+            else:
+                current.append(token)
+        return nets
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+# Nets driven by one spare tie cell and by nothing else: no other cell output, assign or input port
+def tied_nets(netlist):
+    drivers = {}
+    for name, pins in netlist.pin_nets.items():
+        for pin, nets in pins.items():
+            if pin in OUTPUT_PINS:
+                for net in nets:
+                    drivers.setdefault(net, []).append(name)
+    for target, source in netlist.aliases:
+        if target is not None:
+            drivers.setdefault(target, []).append(f"assign from {source}")
+    tied = {}
+    for net, sources in drivers.items():
+        cell = sources[0]
+        if (len(sources) == 1 and netlist.cells.get(cell) in TIE_CELLS
+                and plain(cell).startswith(SPARE_TIE) and net.split("[")[0] not in netlist.inputs):
+            tied[net] = cell
+    return tied
 
 
 class Graph:
@@ -225,6 +281,10 @@ def trace(netlist_path, report_path, out_dir):
         expected_clock = "clk_cfg" if chain == CFG_CHAIN else "clk_core"
         if flops and clocks != [expected_clock]:
             problems.append(f"clocks {', '.join(clocks)}, not {expected_clock} alone")
+        spares_on_chain = [flop for flop in flops if SPARE_FLOP.fullmatch(plain(flop))]
+        if spares_on_chain:
+            problems.append(f"{len(spares_on_chain)} spare flops on the chain, "
+                            f"first {spares_on_chain[0]}")
         if report is not None and not problem:
             row = report.get(chain)
             if row is None:
@@ -249,11 +309,27 @@ def trace(netlist_path, report_path, out_dir):
 
     scan_flops = [name for name, base in netlist.cells.items() if SCAN_FLOP.match(base)]
     other_flops = [name for name, base in netlist.cells.items() if OTHER_FLOP.match(base)]
-    unchained = [name for name in scan_flops if name not in chained]
-    print(f"{len(scan_flops)} scan flops, {len(chained)} in chains, {len(unchained)} outside, "
+    tied = tied_nets(netlist)
+    spares = []
+    unchained = []
+    for name in scan_flops:
+        if name in chained:
+            continue
+        if SPARE_FLOP.fullmatch(plain(name)) and netlist.pins[name].get("CLK") in tied:
+            spares.append(name)
+        else:
+            unchained.append(name)
+    print(f"{len(scan_flops)} scan flops, {len(chained)} in chains, "
+          f"{len(spares)} spare flops left out, {len(unchained)} outside, "
           f"{len(other_flops)} other flops")
     for name in unchained[:10]:
-        print(f"outside every chain: {name}")
+        clock = netlist.pins[name].get("CLK")
+        if SPARE_FLOP.fullmatch(plain(name)):
+            print(f"outside every chain: {name}, named as a spare, clock {clock} not tied")
+        elif clock in tied:
+            print(f"outside every chain: {name}, clock tied by {tied[clock]}, not named as a spare")
+        else:
+            print(f"outside every chain: {name}")
     for name in other_flops[:10]:
         print(f"other flop: {name}")
     if report is not None and set(report) - set(range(CHAINS)):
@@ -263,7 +339,8 @@ def trace(netlist_path, report_path, out_dir):
     out.mkdir(parents=True, exist_ok=True)
     (out / "chains.txt").write_text("\n".join(rows) + "\n")
     (out / "chains.f").write_text("\n".join(plusargs) + "\n")
-    (out / "outside.txt").write_text(f"{len(unchained)} {len(other_flops)}\n")
+    (out / "outside.txt").write_text(f"{len(unchained)} {len(other_flops)} {len(spares)}\n")
+    (out / "spares.txt").write_text("".join(f"{name}\n" for name in spares))
 
 
 # JUDGE
@@ -273,7 +350,7 @@ def judge(out_dir, log_path):
     for line in (out / "chains.txt").read_text().splitlines():
         fields = line.split(" ", 6)
         rows[int(fields[0])] = (fields[5], fields[6])
-    outside, without_scan = (int(value) for value in (out / "outside.txt").read_text().split())
+    outside, without_scan, spares = (int(value) for value in (out / "outside.txt").read_text().split())
     verdicts = {}
     log = Path(log_path).read_text() if Path(log_path).exists() else ""
     for match in re.finditer(r"^SHIFT chain (\d+) (PASS|FAIL)(.*)$", log, re.M):
@@ -298,10 +375,10 @@ def judge(out_dir, log_path):
     if outside or without_scan:
         failed += 1
         print(f"flops outside the chains: FAIL: {outside} scan flops unchained, "
-              f"{without_scan} other flops")
+              f"{without_scan} other flops, {spares} spare flops left out")
     else:
         passed += 1
-        print("flops outside the chains: pass, none")
+        print(f"flops outside the chains: pass, none, {spares} spare flops left out")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
