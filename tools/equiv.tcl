@@ -1,10 +1,17 @@
-# tclsh tools/equiv.tcl ?--damaged? ?NETLIST? ?WORK_DIR? ?HINTS_DIR?
+# tclsh tools/equiv.tcl ?--damaged? ?--against GOLDEN_NETLIST? ?NETLIST? ?WORK_DIR? ?HINTS_DIR?
 package require json
 
+# With --against, the golden is a netlist of the same RTL, such as the synthesis of the patched RTL
+# that the ECO copied its cones from, and registers are compared one to one by name. The RTL stands
+# behind that netlist by a run without --against.
 set damaged 0
-if {[lindex $argv 0] eq "--damaged"} {
-    set damaged 1
-    set argv [lrange $argv 1 end]
+set against ""
+while {[string match --* [lindex $argv 0]]} {
+    switch -- [lindex $argv 0] {
+        --damaged { set damaged 1; set argv [lrange $argv 1 end] }
+        --against { set against [lindex $argv 1]; set argv [lrange $argv 2 end] }
+        default { puts stderr "equiv: FAIL: unknown option [lindex $argv 0]"; exit 1 }
+    }
 }
 lassign $argv netlist work_dir hints_dir
 if {$netlist eq ""} { set netlist build/flow/place.v }
@@ -36,7 +43,9 @@ cd [file dirname [file dirname [file normalize [info script]]]]
 foreach tool {gatesyn eqcheck} {
     if {[auto_execok $tool] eq ""} { fail "$tool is not on PATH" }
 }
-foreach path [list design.json $netlist $hints_dir/hints.lec $kit_dir/kit.tcl] {
+set needed [list design.json $netlist $kit_dir/kit.tcl]
+if {$against eq ""} { lappend needed $hints_dir/hints.lec } else { lappend needed $against }
+foreach path $needed {
     if {![file exists $path]} { fail "$path is missing" }
 }
 
@@ -87,26 +96,32 @@ if {[catch {exec {*}$reference_command {*}$rtl_files >@ stdout 2>@ stderr}]} {
 }
 
 # NETLIST COPY
-set text [read_text $netlist]
-if {![regexp -indices "module\\s+$top\\s*\\(" $text header_start]} {
-    fail "$netlist has no module $top"
-}
-set header_end [string first ");" $text [lindex $header_start 1]]
-set header [string range $text [lindex $header_start 0] $header_end]
-foreach port $scan_ports {
-    set leading [string map [list PORT $port] {\mPORT\M\s*,\s*}]
-    set trailing [string map [list PORT $port] {\s*,\s*\mPORT\M}]
-    if {![regsub $leading $header "" header] && ![regsub $trailing $header "" header]} {
-        fail "$port is not in the port list of $netlist"
+# scan_out leaves the port list and becomes a wire, as in the reference.
+proc without_scan_out {netlist} {
+    global top scan_ports
+    set text [read_text $netlist]
+    if {![regexp -indices "module\\s+$top\\s*\\(" $text header_start]} {
+        fail "$netlist has no module $top"
     }
-}
-set text [string replace $text [lindex $header_start 0] $header_end $header]
-foreach port $scan_ports {
-    set declaration [string map [list PORT $port] {^(\s*)output(\s+\[[^\]]*\])?\s+PORT\s*;}]
-    if {![regsub -line $declaration $text "\\1wire\\2 $port;" text]} {
-        fail "$port is not declared as an output in $netlist"
+    set header_end [string first ");" $text [lindex $header_start 1]]
+    set header [string range $text [lindex $header_start 0] $header_end]
+    foreach port $scan_ports {
+        set leading [string map [list PORT $port] {\mPORT\M\s*,\s*}]
+        set trailing [string map [list PORT $port] {\s*,\s*\mPORT\M}]
+        if {![regsub $leading $header "" header] && ![regsub $trailing $header "" header]} {
+            fail "$port is not in the port list of $netlist"
+        }
     }
+    set text [string replace $text [lindex $header_start 0] $header_end $header]
+    foreach port $scan_ports {
+        set declaration [string map [list PORT $port] {^(\s*)output(\s+\[[^\]]*\])?\s+PORT\s*;}]
+        if {![regsub -line $declaration $text "\\1wire\\2 $port;" text]} {
+            fail "$port is not declared as an output in $netlist"
+        }
+    }
+    return $text
 }
+set text [without_scan_out $netlist]
 
 # One AND2 of the netlist becomes an OR2 with the same pins, and the check has to find it.
 if {$damaged} {
@@ -118,7 +133,15 @@ if {$damaged} {
 }
 write_text $input_dir/net.v $text
 
-file copy $hints_dir $input_dir/hints
+if {$against eq ""} {
+    file copy $hints_dir $input_dir/hints
+    set golden in/ref.v
+    set claim [list "mode: replace" "golden_x: free" "hints: \['in/hints'\]"]
+} else {
+    write_text $input_dir/golden.v [without_scan_out $against]
+    set golden in/golden.v
+    set claim [list "mode: strict"]
+}
 
 # JOB
 set threads 4
@@ -126,18 +149,16 @@ set budget_seconds 900
 set libraries [lmap library [concat $cell_libraries $kit_macro_libs] { format {'%s'} $library }]
 write_text $work_dir/job.yaml [join [list \
     "input_paths:" \
-    "  - \['in/ref.v', 'in/ref.v.boxes'\]" \
+    "  - \['$golden', 'in/ref.v.boxes'\]" \
     "  - \['in/net.v', 'in/ref.v.boxes'\]" \
     "verilog_design1_top: '$top'" \
     "verilog_design2_top: '$top'" \
     "liberty_files: \[[join $libraries {, }]\]" \
-    "mode: replace" \
-    "golden_x: free" \
+    {*}$claim \
     "coarse_cells: true" \
     "clock: \['clk_core', 'clk_cfg'\]" \
     "constants: {scan_en: 0}" \
     "control_rule: off" \
-    "hints: \['in/hints'\]" \
     "threads: $threads" \
     "budget_wall_s: $budget_seconds" \
     "report_json: 'report.json'" \
@@ -145,6 +166,7 @@ write_text $work_dir/job.yaml [join [list \
     ""] \n]
 
 # PROOF
+set golden_name [expr {$against eq "" ? "the RTL" : $against}]
 # A hang past the budget ends by the timeout, which is a failure like any other lack of an answer.
 cd $work_dir
 set start [clock milliseconds]
@@ -166,6 +188,6 @@ if {$damaged} {
     fail "the damaged netlist gave exit $code instead of 1 (not equivalent) after $seconds s"
 }
 if {$code != 0} {
-    fail "$netlist is not proved equal to the RTL (exit $code) after $seconds s, see $work_dir"
+    fail "$netlist is not proved equal to $golden_name (exit $code) after $seconds s, see $work_dir"
 }
-puts "equiv: PASS: $netlist equals the RTL, proved in $seconds s"
+puts "equiv: PASS: $netlist equals $golden_name, proved in $seconds s"
