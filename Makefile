@@ -26,7 +26,7 @@ include tests/checks.mk
 
 .PHONY: all kit synth floorplan pdn global-place place clock route eco trim final gds handoff measure clock-report \
 	picture final-picture doc-picture power-sources cases hold-buffers power-breakdown wire-report offset-drop offset-window \
-	check-stack check-floorplan check-placed early ci ci-model ci-flow ci-signoff signoff clean-flow FORCE
+	check-stack check-floorplan check-placed early ci ci-model ci-flow ci-signoff ci-epoch signoff release-1-1-signoff handoff-views release-1-1-handoff clean-flow FORCE
 
 all: place picture power-sources
 
@@ -270,7 +270,7 @@ TIMER := sta -no_splash -threads $(THREADS)
 HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),netlist:func:$(corner)) netlist:shift:FF \
 	$(foreach corner,$(HANDOFF_CORNERS),numeric:func:$(corner) model:func:$(corner))
 
-handoff: $(HANDOFF_WORK)/readback.done
+handoff-views: $(HANDOFF_WORK)/readback.done
 
 $(HANDOFF_WORK)/views.done: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(HANDOFF_SDCS) \
 		flow/handoff.tcl flow/handoff_corner.tcl flow/abstract_obstructions.py
@@ -364,15 +364,172 @@ ci-flow: $(FLOW_DIR)/global_place.odb check-stack check-floorplan
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
-ci: ci-model ci-flow equiv early xcheck merge-test ci-signoff
+# The release 1.2 bench on the patched copy, and the model's tests there.
+ci-epoch: epoch-src
+	cd $(EPOCH_SRC) && python3 model/test_model.py
+	signoff run signoff/$(DESIGN)_epoch.toml --only lock,design,bench -j $(THREADS)
+
+ci: ci-model ci-flow equiv early xcheck merge-test ci-signoff ci-epoch
+
+# RELEASE 1.2 ECO
+# The reset epoch, the REVISION register and the spare cells, as an ECO on the final database of
+# release 1.1. The patches in eco/epoch are applied to a copy of the RTL, the model and the benches,
+# whose description (design.json) and file lists then name the copy. The patched RTL is synthesized
+# with the flow's settings, and the patch script copies the cones that changed into the final
+# database's netlist. The ECO stage places, repairs and routes the new cells alone, and its last
+# stage is named final in its own folder, so that the measurements and checks run on it unchanged.
+EPOCH_DIR := $(BUILD)/epoch
+EPOCH_SRC := $(EPOCH_DIR)/src
+EPOCH_SYNTH := $(EPOCH_DIR)/synth
+EPOCH_FLOW := $(EPOCH_DIR)/flow
+EPOCH_PATCHES := eco/epoch/rtl.patch eco/epoch/bench.patch eco/epoch/model.patch eco/epoch/xcheck.patch
+EPOCH_SOURCES := $(wildcard rtl/*.sv sim/*.v sim/*.sv tb/*.sv tb/*.f model/*.py tests/xcheck/*) design.json
+EPOCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EPOCH_SRC)/design.json"))["files"]))')
+EPOCH_SETTINGS := FLOW_DIR=$(EPOCH_FLOW) EPOCH_START=$(FLOW_DIR)/final.odb EPOCH_START_SPEF=$(FLOW_DIR)/final.spef \
+	EPOCH_PATCH=$(EPOCH_DIR)/patch.tcl
+EPOCH_LAYOUT = $(subst FLOW_DIR=$(FLOW_DIR),,$(call layout_command,$(1)))
+
+.PHONY: epoch-src epoch-synth epoch-patch epoch epoch-gds epoch-checks epoch-signoff
+
+epoch-src: $(EPOCH_SRC)/design.json
+
+$(EPOCH_DIR)/src.sum: FORCE
+	$(call input_sum,$(EPOCH_PATCHES) $(EPOCH_SOURCES))
+
+# Paths in the copy's description and file lists are rewritten to name the copy, and the netlist
+# checks' files go to the ECO's check folder.
+$(EPOCH_SRC)/design.json: $(EPOCH_DIR)/src.sum
+	rm -rf $(EPOCH_SRC)
+	mkdir -p $(EPOCH_SRC)
+	cp --parents $(EPOCH_SOURCES) $(EPOCH_SRC)
+	for patch in $(EPOCH_PATCHES); do patch -s -d $(EPOCH_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -i -E 's#"(rtl|sim|tb|model)/#"$(EPOCH_SRC)/\1/#' $(EPOCH_SRC)/design.json
+	find $(EPOCH_SRC) -name '*.f' | xargs sed -i -E -e 's#^(rtl|sim|tb|tests)/#$(EPOCH_SRC)/\1/#' \
+		-e 's#build/checks/#$(EPOCH_DIR)/checks/#'
+
+epoch-synth: $(EPOCH_SYNTH)/$(DESIGN).v
+
+$(EPOCH_SYNTH)/synth.sum: $(EPOCH_SRC)/design.json $(KIT_DIR)/kit.tcl FORCE
+	$(call input_sum,$(EPOCH_RTL) $(SDC_FUNC) tools/synth.tcl $(KIT_DIR)/kit.tcl)
+
+$(EPOCH_SYNTH)/$(DESIGN).v: $(EPOCH_SYNTH)/synth.sum
+	@mkdir -p $(EPOCH_DIR)/logs
+	$(call synth_command,$(EPOCH_SYNTH),$(EPOCH_RTL)) 2>&1 | tee $(EPOCH_DIR)/logs/synth.log
+
+# The revision ties stay free inputs of the comparison, so that every read data bit keeps a tie.
+epoch-patch: $(EPOCH_DIR)/patch.tcl
+
+$(EPOCH_DIR)/patch.sum: $(EPOCH_SYNTH)/$(DESIGN).v $(FLOW_DIR)/final.odb FORCE
+	$(call input_sum,flow/cone_patch.py $(EPOCH_SYNTH)/$(DESIGN).v $(FLOW_DIR)/final.v)
+
+$(EPOCH_DIR)/patch.tcl: $(EPOCH_DIR)/patch.sum
+	python3 flow/cone_patch.py --placed $(FLOW_DIR)/final.v --new $(EPOCH_SYNTH)/$(DESIGN).v \
+		--lib $(shell tclsh <<< 'source $(KIT_DIR)/kit.tcl; puts [concat $$kit_libs(SS) $$kit_macro_libs]') \
+		--opaque 'u_cfg_regs\.u_revision\..*' --ignore 'scan_out.*' --prefix epoch_eco \
+		--tcl $@ --report $(EPOCH_DIR)/patch.rpt
+
+epoch: $(EPOCH_FLOW)/final.odb
+
+$(EPOCH_FLOW)/epoch.sum: $(EPOCH_DIR)/patch.tcl FORCE
+	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef $(EPOCH_DIR)/patch.tcl \
+		$(BLOCK_DIR)/epoch.tcl $(BLOCK_DIR)/spares.tcl)
+
+$(EPOCH_FLOW)/epoch.odb: $(EPOCH_FLOW)/epoch.sum
+	@mkdir -p $(EPOCH_FLOW)/logs
+	FLOW_CORNERS="SS FF" $(EPOCH_SETTINGS) $(call EPOCH_LAYOUT,$(BLOCK_DIR)/epoch.tcl) 2>&1 \
+		| tee $(EPOCH_FLOW)/logs/epoch.log
+
+$(EPOCH_FLOW)/final.sum: $(EPOCH_FLOW)/epoch.odb FORCE
+	$(call input_sum,$(LAYOUT_COMMON) $(EPOCH_FLOW)/epoch.def $(BLOCK_DIR)/epoch_final.tcl)
+
+$(EPOCH_FLOW)/final.odb: $(EPOCH_FLOW)/final.sum
+	FLOW_CORNERS="SS FF" $(EPOCH_SETTINGS) $(call EPOCH_LAYOUT,$(BLOCK_DIR)/epoch_final.tcl) 2>&1 \
+		| tee $(EPOCH_FLOW)/logs/final.log
+
+epoch-gds: $(EPOCH_FLOW)/final.gds
+
+$(EPOCH_FLOW)/final.gds: $(EPOCH_FLOW)/final.odb flow/stream_gds.py $(KIT_DIR)/kit.tcl
+	$(PYTHON) flow/stream_gds.py $(KIT_DIR) $(EPOCH_FLOW)/final.def $@ $(DESIGN) 2>&1 | tee $(EPOCH_FLOW)/logs/gds.log
+
+# OWN CHECKS OF THE ECO
+# The four-state check of the patched copy runs with the epoch and sent flag deposited at 0 and at 1,
+# on the RTL and on the ECO's final netlist. The other checks run in a make of their own with the
+# ECO's folders; -o keeps that make from remaking the ECO's final stage by the release 1.1 rules.
+EPOCH_CHECKS := $(EPOCH_DIR)/checks
+EPOCH_NETLIST := $(EPOCH_FLOW)/final.v
+EPOCH_MAKE = $(MAKE) -o $(EPOCH_FLOW)/final.odb -o $(EPOCH_FLOW)/final.gds FLOW_DIR=$(EPOCH_FLOW) \
+	CHECK_DIR=$(EPOCH_CHECKS) MEMORY_FILES=$(EPOCH_SRC)/tb/sim_files.f \
+	EQUIV_DESIGN=$(EPOCH_SRC)/design.json EQUIV_HINTS=$(EPOCH_SYNTH)/hints EQUIV_FINAL_DEPS=
+EPOCH_OWN_CHECKS := epoch-measure epoch-xcheck epoch-xcheck-netlist epoch-scan-shift epoch-equiv-final \
+	epoch-memory-checks merge-test
+EPOCH_THRESHOLD_CELLS := $(EPOCH_CHECKS)/cells/threshold_cells.v
+
+.PHONY: epoch-measure epoch-xcheck epoch-xcheck-netlist epoch-scan-shift epoch-equiv-final epoch-memory-checks
+
+$(EPOCH_THRESHOLD_CELLS): tests/netlist/threshold_cells.py $(CELL_MODELS)
+	python3 tests/netlist/threshold_cells.py $@ $(CELL_MODELS)
+
+epoch-xcheck: $(EPOCH_SRC)/design.json
+	@mkdir -p $(EPOCH_CHECKS)/xcheck
+	@failed=0; for epoch in 0 1; do \
+		timeout $(CHECK_TIMEOUT) $(call sim_command,$(EPOCH_SRC)/tests/xcheck/rtl.f,tb_xcheck) +epoch=$$epoch \
+			> $(EPOCH_CHECKS)/xcheck/rtl_epoch$$epoch.log 2>&1; \
+		grep -h 'ERROR\|passed' $(EPOCH_CHECKS)/xcheck/rtl_epoch$$epoch.log; \
+		grep -Eq $(ALL_PASSED) $(EPOCH_CHECKS)/xcheck/rtl_epoch$$epoch.log || failed=1; \
+	done; exit $$failed
+
+epoch-xcheck-netlist: $(EPOCH_SRC)/design.json $(EPOCH_THRESHOLD_CELLS)
+	@test -f $(EPOCH_NETLIST) || { echo "no netlist $(EPOCH_NETLIST)"; exit 1; }
+	@mkdir -p $(EPOCH_CHECKS)/xcheck
+	python3 $(EPOCH_SRC)/tests/xcheck/netlist_flops.py $(EPOCH_NETLIST) $(EPOCH_CHECKS)/xcheck/netlist_flops.svh
+	@failed=0; for epoch in 0 1; do \
+		timeout $(CHECK_TIMEOUT) $(call sim_command,$(EPOCH_SRC)/tests/xcheck/netlist.f,tb_xcheck) +epoch=$$epoch \
+			$(NETLIST_OPTIONS) $(EPOCH_NETLIST) > $(EPOCH_CHECKS)/xcheck/netlist_epoch$$epoch.log 2>&1; \
+		grep -h 'ERROR\|passed' $(EPOCH_CHECKS)/xcheck/netlist_epoch$$epoch.log; \
+		grep -Eq $(ALL_PASSED) $(EPOCH_CHECKS)/xcheck/netlist_epoch$$epoch.log || failed=1; \
+	done; exit $$failed
+
+epoch-measure: $(EPOCH_FLOW)/final.gds
+	$(EPOCH_MAKE) measure MEASURE_SCRIPTS="$(MEASURE_SCRIPTS) spare_distance"
+
+epoch-scan-shift:
+	$(EPOCH_MAKE) scan-shift CHECK_NETLIST=$(EPOCH_NETLIST) SCAN_REPORT=$(EPOCH_FLOW)/reports/scan_chains.rpt
+
+epoch-equiv-final: $(EPOCH_SRC)/design.json
+	$(EPOCH_MAKE) equiv-eco EQUIV_ECO_NETLIST=$(EPOCH_SYNTH)/$(DESIGN).v
+
+epoch-memory-checks: $(EPOCH_SRC)/design.json
+	$(EPOCH_MAKE) memory-checks
+
+epoch-checks: $(EPOCH_FLOW)/final.gds
+	failed=0; \
+	for check in $(EPOCH_OWN_CHECKS); do $(MAKE) $$check || failed=1; done; \
+	exit $$failed
+
+# The hand-off views of the ECO layout, in build/epoch/handoff, with every read-back. release-1-1-handoff
+# makes those of the start database in build/handoff.
+handoff: $(EPOCH_FLOW)/final.gds
+	$(EPOCH_MAKE) handoff-views HANDOFF_DIR=$(EPOCH_DIR)/handoff
+
+release-1-1-handoff: handoff-views
+
+epoch-signoff: $(EPOCH_FLOW)/final.gds cases
+	signoff run signoff/$(DESIGN)_epoch.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # SIGN-OFF
-# Every stage to the GDS, the own checks and the whole sign-off run. All of them run, and the target
-# fails when any of them fails.
+# Every stage of release 1.1 to the GDS, the release 1.2 ECO on it, the own checks of the ECO and its
+# whole sign-off run. All of them run, and the target fails when any of them fails. release-1-1-signoff
+# signs off the start database as release 1.1 was.
 OWN_CHECKS := measure xcheck xcheck-netlist scan-shift equiv-final memory-checks merge-test
 SIGNOFF_FLAGS :=
 
-signoff: $(FLOW_DIR)/final.gds cases
+signoff: $(EPOCH_FLOW)/final.gds cases
+	failed=0; \
+	for check in $(EPOCH_OWN_CHECKS); do $(MAKE) $$check || failed=1; done; \
+	signoff run signoff/$(DESIGN)_epoch.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
+	exit $$failed
+
+release-1-1-signoff: $(FLOW_DIR)/final.gds cases
 	failed=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed=1; done; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
