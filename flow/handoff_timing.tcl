@@ -70,11 +70,13 @@ close $channel
 # GAPS IN THE CONSTRAINTS
 # Input ports that drive nothing (node bits that the block never reads) show as unconstrained
 # endpoints, and so do outputs that the timing model gives no arc, being constant in functional
-# mode. Both are counted apart; any other entry is a fault.
+# mode. The clock pins of spare flops, tied off until a metal change joins them to a clock, show as
+# unclocked. All three are counted apart; any other entry is a fault.
 check_setup -verbose > $work_dir/check_setup_$name.rpt
 set channel [open $work_dir/check_setup_$name.rpt r]
 set warning ""
 set unread 0
+set spare_clocks 0
 set arcless {}
 foreach line [split [string trim [read $channel]] \n] {
     set line [string trim $line]
@@ -83,8 +85,17 @@ foreach line [split [string trim [read $channel]] \n] {
     }
     if {[string match Warning* $line]} {
         set warning $line
-        if {![string match "*unconstrained endpoints*" $line]} {
+        if {![string match "*unconstrained endpoints*" $line] && ![string match "*unclocked register/latch pins*" $line]} {
             puts "FAULT in the constraints: $line"
+            incr faults
+        }
+        continue
+    }
+    if {[string match "*unclocked register/latch pins*" $warning]} {
+        if {[regexp {^spare_r\d+_c\d+_flop/CLK$} $line]} {
+            incr spare_clocks
+        } else {
+            puts "FAULT: unclocked register pin $line"
             incr faults
         }
         continue
@@ -108,7 +119,7 @@ foreach line [split [string trim [read $channel]] \n] {
     }
 }
 close $channel
-puts "$name: $unread input ports that drive nothing"
+puts "$name: $unread input ports that drive nothing, $spare_clocks spare flop clocks tied off"
 if {$view eq "model"} {
     puts "$name: [llength $arcless] outputs without an arc in the model"
     puts "  [join [lsort -dictionary $arcless] { }]"
