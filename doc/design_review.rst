@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading alone, in three parts: ordinary operation, limits with errors and mode changes, and budgets. Each row gives the failing case that the review worked through, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are testbench runs (``+test=NAME``) unless stated. R15 and R16 were worked through the frozen RTL. R17 to R21 came from a later review of the memory clock gates, the power grid and the outline, and R22 to R26 from a review of the plan for release 1.1.
+The plan was reviewed against the requirements before design work, by reading alone, in three parts: ordinary operation, limits with errors and mode changes, and budgets. Each row gives the failing case that the review worked through, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are testbench runs (``+test=NAME``) unless stated. R15 and R16 were worked through the frozen RTL. R17 to R21 came from a later review of the memory clock gates, the power grid and the outline, and R22 to R26 from a review of the plan for release 1.1. R27 to R31 came from a review of the plan for release 1.2, worked through against the released RTL, testbench and scripts. Their runs belong to the release 1.2 ECO, and the table gives no result for them until its sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +143,28 @@ The plan was reviewed against the requirements before design work, by reading al
      - medium
      - The target is on logic power, at most 23.0 mW, with memory power reported beside it, after a power breakdown of release 1.0 by unit and by kind.
      - the power breakdowns of releases 1.0 and 1.1, 24.96 and 18.41 mW of logic (record *Power breakdown*)
+   * - R27
+     - A response of the other epoch held at its skid head and offered to no engine adds a term to each channel's request in the crossbar. The grant changes, and with it the selects of every engine's node register, context register, response valid, node clock gate and context read address. Each of these becomes a changed register, and copying their fan-in cones puts about 2,500 cells into the patch, against a target of 550, with as many swept cells to list.
+     - high
+     - A response of the other epoch is taken and dropped as it arrives. Its skid entry is written with the valid bit clear, and it is counted in ``DROPPED`` from that cycle. The engine requests, the grant and every engine register keep their function.
+     - the ECO's patch report (cells added and removed) and the [frozen] figures of the release 1.2 sign-off run
+   * - R28
+     - The locked testbench fails any request whose tag bits 15 to 9 are not zero, so the first request after a reset that sets the epoch to 1 fails, and a gate-level run from random or all-ones states can fail on the very first. Its tag filler writes random bits into response tag bits 15 to 9, so about half of the real responses would read as the other epoch and their lookups would never finish. Its control run expects zero at 0x0004, where ``REVISION`` reads 0x12.
+     - high
+     - The ECO's bench patch makes these three edits beside the checks that it adds, and no other. The request tag check and the filler narrow to bits 15 to 10, bit 9 is checked against the epoch, and the probe at 0x0004 becomes the ``REVISION`` check.
+     - the ECO's bench runs on the patched RTL, and the bench patch itself, which removes no other check
+   * - R29
+     - ``rst_core_n`` low for 4 cycles, high for 1 and low for 4 again. Stages 2 and 3 of the synchronizer are never released together, so no request leaves between the pulses, but a toggle keyed to reset entry or exit fires twice and brings the old epoch back. A second reset inside the drain window does the same. A fabric stalled across both resets then returns old responses with the current epoch, and after the second drain window they reach the contexts of new lookups.
+     - medium
+     - A sent flag without reset, set by any request transfer and cleared by the toggle. The epoch toggles only while the flag is set, in the first cycle with stage 3 asserted, after the ports have closed.
+     - the ECO bench run with two ``clk_core`` resets and no request between them, followed by late responses from before the first, which must be dropped and counted, and the reference model's ``test_epoch_two_resets``
+   * - R30
+     - The scan check fails on any scan flop outside the 16 chains and on any flop without scan. At least 35 spare flops are needed to keep every register within 25 um of one, and none of them can shift with a tied clock. The new functional flops come out of synthesis without scan, and the ECO runs neither the scan swap nor the chain stitching.
+     - medium
+     - The ECO script swaps the new flops to scan flops, puts each into the chain of its clock leaf and writes the chain report again. The scan check leaves out exactly the spare flops, by name and tied clock pin, and still fails on any other flop outside the chains, which is to be seen once on a damaged netlist.
+     - the scan-shift simulation of the release 1.2 layout (``make epoch-scan-shift``, 17 of 17 with 50 spare flops left out), its chain report, and the damaged spare netlist of ``make scan-shift-damaged``
+   * - R31
+     - The four-state bench holds both reset pins low from time 0, so the synchronizer stages are unknown for the first edges and any toggle condition built from them is unknown. In the netlist run the epoch becomes X whatever its start value and stays X, because it has no reset. The bench drives no lookup or response and checks no output that depends on the epoch, so both runs pass without testing it.
+     - low
+     - The epoch and the sent flag are deposited at 0 in one run and at 1 in another once stage 3 is known, every other register staying at X. After the drain window one lookup runs with a response that returns the requested tag, and ``chN_req_tag[9]``, ``chN_rsp_ready`` and every other control output must be known.
+     - the four-state runs on the patched RTL and on the release 1.2 routed netlist with the epoch at 0 and at 1 (``make epoch-xcheck`` and ``make epoch-xcheck-netlist``, 24 passed in each)

@@ -13,12 +13,12 @@ control port on the west edge. The edge-router derivative is built on a seven-la
 These notes give what the chip needs to place, time, power and test a slice. Function, formats and
 registers are in :doc:`spec` and :doc:`interface`, and the exact pin bands are in :doc:`pin_map`.
 
-Release 1.1 is signed off at commit 52a3db8 (tag ``v1.1``): on a clean checkout, ``make signoff``
-and ``signoff run --release`` both gave SIGNOFF PASS, and the project's own checks passed (record
+Release 1.1 is signed off at commit 52a3db8. On a clean checkout, ``make signoff`` and
+``signoff run --release`` both gave SIGNOFF PASS, and the project's own checks passed (record
 *Release 1.1*). Its layout is that of commit ee0c0fd byte for byte. Release 1.0 is signed off at
-commit f47e778 (tag ``v1.0``) in the same way (record *Release 1.0*). Every figure below comes from
-the release 1.1 layout unless it names another run, and each run has a record of that title in
-``runs/``.
+commit f47e778 in the same way (record *Release 1.0*). The repository holds no release tags, so
+these notes name each release by its commit. Every figure below comes from the release 1.1 layout
+unless it names another run, and each run has a record of that title in ``runs/``.
 
 Release 1.1 is a drop-in replacement for release 1.0. The chip sees these changes:
 
@@ -34,6 +34,34 @@ Release 1.1 is a drop-in replacement for release 1.0. The chip sees these change
   timing views*).
 - The block draws 67.0 mW on the workload at TT (release 1.0: 73.5 mW), and its drop at the stated
   feed offset is 2.08% on VDD and 2.19% on VSS (release 1.0: 2.99% and 2.95%).
+
+Release 1.2 adds a reset epoch to the node tags, a ``REVISION`` register and spare cells. It is an
+ECO on the release 1.1 layout, so the pins, the outline, the port budgets, the feed array and the
+locked limits stay, and release 1.1 still builds from its commit. The release 1.2 layout has not
+been run yet, and the figures that only it can give are marked below. The chip sees these
+changes:
+
+- Tag bit 9 is driven and checked. ``chN_req_tag[9]`` carries the epoch, and a response whose
+  ``chN_rsp_tag[9]`` differs from it is taken, dropped and counted. Release 1.1 drove bits [15:9]
+  of the request tag low and ignored them in the response, so a fabric could clear them. The
+  fabric must now return bit 9 unchanged. Bits [15:10] stay low in requests and are ignored in
+  responses.
+- ``chN_req_tag[9]`` is now driven from a register, the epoch flop, which feeds all four channels,
+  and ``chN_rsp_tag[9]`` is now read, into the skid valid logic and the drop count. Both pins
+  gain timing arcs against the 455 ps channel budget in the release 1.2 timing views. Their slack
+  is still to come (figure from the release 1.2 run).
+- The fabric rule for responses owed across a ``clk_core`` reset changes (section *Clocks and
+  resets*). A response from before the last reset that followed request transfers is now dropped
+  and counted whenever it comes, so the drain-window rule of release 1.1 no longer binds. Only a
+  response owed across two such resets can still reach a new lookup.
+- ``REVISION`` at address 0x0004 reads 0x12. Releases 1.0 and 1.1 read zero there, so software can
+  tell the three apart.
+- Spare cells, about 1% of the placed instances (figure from the release 1.2 run), stand in
+  clusters over the standard-cell area for fixes in metal alone. Their flops are on no scan chain
+  (section *Scan*).
+- The clk_core mean register arrival is held within 3 ps of release 1.0's, as in release 1.1
+  (figure from the release 1.2 run). The drain window, ``lkp_ready`` and every latency are
+  unchanged.
 
 Outline and pins
 ================
@@ -133,13 +161,17 @@ port                ``rst_core_n`` alone                         ``rst_cfg_n`` a
 ``chN_rsp_ready``   low in reset. In the drain window            goes on
                     responses are taken at the normal rate,
                     dropped and counted in ``DROPPED``.
+                    After it, responses of the old epoch are
+                    taken, dropped and counted.
 ``pt_out_ctrl``     low. ``pt_out_data`` is not reset, and       goes on
                     headers in the two stages are lost.
 ``cfg_ack``         a waiting transfer is carried out when the   falls, and the transfer is
                     reset ends                                   abandoned. A core access that
                                                                  has started completes.
-registers           reset values, counters at zero, root         core registers and counters
-                    memory kept                                  unchanged
+registers           reset values, counters at zero, root         core registers, counters and
+                    memory kept. The epoch toggles when a        the epoch unchanged
+                    request transfer came since its last
+                    toggle.
 ==================  ===========================================  =================================
 
 A port closes once the reset has passed the second synchronizer stage, a cycle before the logic
@@ -149,9 +181,12 @@ first cycle after a reset ends simply waits for its ready. The rules are in :doc
 *Clocks and resets*) and :doc:`interface` (sections *Where requests meet*, *Latencies* and
 *Integration notes*). Three of them bind the chip:
 
-* After ``rst_core_n`` the fabric must answer the requests that it owes from before the reset
-  without a gap of 256 cycles, as :doc:`interface` states in *Integration notes*. ``lkp_ready``
-  rises 256 cycles or more after the reset ends.
+* The fabric must return tag bit 9 unchanged, and it must never deliver a response that it owes
+  across two ``rst_core_n`` resets that each followed a request transfer, as :doc:`interface`
+  states in *Integration notes*. A response owed across one such reset is dropped and counted
+  whenever it comes. ``lkp_ready`` rises 256 cycles or more after the reset ends. Release 1.1
+  needs the stricter rule given there, in which the fabric answers every request that it owes from
+  before the reset without a gap of 256 cycles.
 * A control request held high through either reset, or raised in the first ``clk_cfg`` cycle after
   ``rst_cfg_n`` rises, is served (testbench runs ``reset_core`` and ``reset_cfg``). A write cut by
   ``rst_cfg_n`` may or may not have been done, and the host repeats it. Register accesses are
@@ -191,9 +226,11 @@ change at the mean arrival itself and pads its own input paths for hold, so the 
 delay in front of the block's inputs as long as its launching clock is not earlier than the block's
 mean. Outputs are timed for hold against a capture at the mean arrival with no outside delay and 8
 ps of uncertainty, so a capturing register of the chip whose clock comes later than the block's mean
-needs hold padding on the chip's side. The final layout holds 5,928 hold buffers, 3,651 of them
-behind input ports, 1,979 on scan shift paths and 298 on internal paths (``make hold-buffers``,
-record *Hold buffers by cause* for the method).
+needs hold padding on the chip's side. The release 1.1 layout holds 3,539 hold buffers, 3,254 of
+them behind input ports, 117 on scan shift paths, 164 between registers and 4 others
+(``make hold-buffers``, record *Release 1.1*, and record *Hold buffers by cause* for the method).
+The release 1.2 layout adds input paths from ``chN_rsp_tag[9]``, and its count is still to come
+(figure from the release 1.2 run).
 
 ``make handoff`` builds the views into ``build/handoff/``:
 
@@ -221,7 +258,7 @@ Each SDC is its mode's sign-off constraints made self-contained. It states the m
 arrivals that the layout measured at each corner, and its port delays are numbers against a
 reference register whose clock arrives nearest that mean (``-reference_pin``), so it needs no
 script of ours. It belongs to the layout of the same hand-off alone. The chip can time the netlist
-with the SPEF and this SDC and compare the result with the block's sign-off slacks (setup +40.4 ps at SS, hold +6.0 ps at FF, closure run), to
+with the SPEF and this SDC and compare the result with the block's sign-off slacks (setup +45.4 ps at SS, hold +6.5 ps at FF, record *Release 1.1*), to
 check that it reads the views as we do. Each Liberty model was written in a session with its corner
 alone and without the driving cell on the clock port, and ``make handoff`` compares its port slacks
 with the flat netlist's. In flat timing of the chip the chip's constraints govern, and the block's
@@ -275,6 +312,12 @@ chain  clock         flops  inversions  chain  clock         flops  inversions
 The table comes from ``build/flow/reports/scan_chains.rpt`` of the release 1.1 layout (13,110
 ``clk_core`` flops and 138 ``clk_cfg`` flops), and ``make scan-shift`` shifted all 16 chains in
 simulation. Each flop's position and polarity is in ``scan_chain_flops.rpt`` beside it.
+
+In release 1.2 the epoch and sent flag flops join the chain of their clock leaf, so chain lengths
+change (figure from the release 1.2 run). The spare flops are on no chain. Their clocks are tied
+off, and the test program does not see them. Shift leaves the epoch arbitrary like every other
+register, so a response owed from before shift is sure to be dropped only inside the drain window of
+the ``clk_core`` reset that follows.
 
 ``scan_en`` selects shift and opens every clock gate, the memory clock gates included, through its
 test enable. Each ``scan_out`` is gated with ``scan_en`` and stays low outside shift. No chain ends

@@ -2,7 +2,7 @@
 Housefly-LPM interfaces
 =======================
 
-This note gives every port and register of ``housefly_lpm`` and what is seen at them, fully enough to verify the block from. Formats of the root entry, node, request and tag are in :doc:`spec`. Every port is on ``clk_core`` except the control port (``cfg_*``), which is on ``clk_cfg``.
+This note gives every port and register of ``housefly_lpm`` and what is seen at them, fully enough to verify the block from. It describes release 1.2 and names release 1.1 (commit 52a3db8) where that differs. Formats of the root entry, node, request and tag are in :doc:`spec`. Every port is on ``clk_core`` except the control port (``cfg_*``), which is on ``clk_cfg``.
 
 Ports
 =====
@@ -29,11 +29,13 @@ port                   dir    width   edge     description
 ``chN_req_valid``      out    1       N/S      node request offered on channel N
 ``chN_req_ready``      in     1       N/S      request taken when both are high
 ``chN_req_addr``       out    32      N/S      ``{4'b0000, node_index}``
-``chN_req_tag``        out    16      N/S      ``{7'b0, engine, context}``
+``chN_req_tag``        out    16      N/S      ``{6'b0, epoch, engine, context}`` (release 1.1:
+                                                ``{7'b0, engine, context}``)
 ``chN_rsp_valid``      in     1       N/S      node response offered
 ``chN_rsp_ready``      out    1       N/S      response taken when both are high (registered)
 ``chN_rsp_data``       in     512     N/S      node
-``chN_rsp_tag``        in     16      N/S      tag of the request
+``chN_rsp_tag``        in     16      N/S      tag of the request. Bits [9:0] are read, bits
+                                                [15:10] ignored (release 1.1: bits [8:0] read)
 ``pt_in_data``         in     512     west     pass-through data
 ``pt_in_ctrl``         in     24      west     pass-through control
 ``pt_out_data``        out    512     east     ``pt_in_data`` two cycles later
@@ -53,7 +55,7 @@ All valid/ready interfaces follow the usual rules. A source keeps its valid and 
 Registers
 =========
 
-``cfg_addr`` is a word address. Unlisted addresses read as zero and ignore writes.
+``cfg_addr`` is a word address. Unlisted addresses read as zero and ignore writes. Writes to read-only registers are ignored.
 
 ==================  =====================  ======  ==============  ===========================================
 address             name                   access  reset           description
@@ -65,6 +67,8 @@ address             name                   access  reset           description
 0x0002              ``DEFAULT_V4``         RW      0               bits [27:0]: IPv4 result without a match
 0x0003              ``DEFAULT_V6``         RW      0               bits [27:0]: IPv6 result without a match,
                                                                    also for addresses outside 2000::/3
+0x0004              ``REVISION``           RO      0x12            bits [7:0]: release, major and minor
+                                                                   number a nibble each
 0x0010              ``LOOKUPS``            RO      0               lookups accepted
 0x0011              ``RESULTS``            RO      0               results sent
 0x0012              ``STEPS``              RO      0               node steps taken
@@ -75,6 +79,8 @@ address             name                   access  reset           description
 ==================  =====================  ======  ==============  ===========================================
 
 Unused bits of a register read as zero. Counters are 32 bits, wrap, are cleared only by the ``clk_core`` reset and are not cleared on read. A root entry reads back bits [31:0] as written.
+
+``REVISION`` reads 0x12 in release 1.2, whatever reset came before. Releases 1.0 and 1.1 have no ``REVISION`` register and read zero at 0x0004, as at any unlisted address.
 
 Where requests meet
 ===================
@@ -99,8 +105,18 @@ parked contexts against responses           responses take the read ports first.
 response for an idle or queued context      dropped and counted in ``DROPPED``.
 response with an engine number of           dropped and counted in ``DROPPED``.
 ``ENGINES`` or more
-response from before a ``clk_core`` reset   dropped and counted, whatever its tag, when the fabric meets
-                                            the integration note on the drain window.
+response whose tag bit 9 differs from the   taken, dropped as it arrives and counted in ``DROPPED``,
+epoch                                       whatever its engine and context fields. No engine sees it.
+response from before a ``clk_core`` reset   dropped and counted whenever it comes, because the first
+                                            reset after its request toggles the epoch. Only a
+                                            response owed across two resets that both followed
+                                            request transfers can reach a context again (integration
+                                            notes). Release 1.1 drops it only when the fabric meets
+                                            the drain-window rule.
+``clk_core`` reset with the sent flag       the epoch keeps its value. The flag is clear when no
+clear                                       request transfer took place since the last toggle. After
+                                            power-up or scan shift it may be either.
+``clk_cfg`` reset                           the epoch and the sent flag keep their values.
 control transfer during a ``clk_core``      carried out when the reset ends.
 reset
 ``clk_cfg`` reset during a transfer         the transfer is abandoned. A started core access completes.
@@ -128,6 +144,8 @@ The bound on ``chN_rsp_ready`` in the drain window follows from the crossbar and
 Integration notes
 =================
 
-* In the drain window after a ``clk_core`` reset, the fabric must deliver every response that it owes for requests accepted before the reset with no gap of 256 cycles or more between response transfers, counted over all channels and from the end of the reset. A later response may reach a context that a new lookup has taken. A fabric that keeps such a response offered meets the rule, because the channels go on taking responses in the window.
+* The fabric must return every tag with bits [9:0] unchanged. Bits [15:10] are ignored. A response whose bit 9 was changed is dropped and its lookup never gives a result.
+* The fabric must never deliver a response that it owes across two ``clk_core`` resets, each of which followed a request transfer. Such a response carries the current epoch again and may reach a context that a new lookup has taken, and that lookup then returns a wrong result with nothing counted. Responses owed across one reset, or across resets with no request transfer between them, are dropped and counted whenever they come.
+* Release 1.1 has no epoch, and its fabric rule is stricter. In the drain window after a ``clk_core`` reset, the fabric must deliver every response that it owes for requests accepted before the reset with no gap of 256 cycles or more between response transfers, counted over all channels and from the end of the reset. A later response may reach a context that a new lookup has taken. A fabric that keeps such a response offered meets the rule, because the channels go on taking responses in the window. A fabric that keeps this rule also keeps the release 1.2 one, because no request leaves after a reset before its drain window has ended.
 * Each reset pin must be held low for at least four cycles of its clock.
 * Root memory contents are not reset. Every root entry that a lookup can reach must be written first.

@@ -6,6 +6,8 @@ Housefly-LPM is the longest-prefix-match walker of one forwarding slice of a cor
 
 The block is closed on ASAP7 with a seven-layer metal stack (signals on M2 to M7) at 1.1 GHz on ``clk_core``. Port names, registers and what is seen at the ports are listed in :doc:`interface`. This document gives the function, the formats, the pipeline, the clocks and resets, and the floorplan.
 
+This document describes release 1.2. Release 1.2 is an ECO on the layout of release 1.1 (commit 52a3db8) that adds a reset epoch to the node tags, a ``REVISION`` register and spare cells. The pins, the outline, the port budgets and every latency stay as in release 1.1. Where release 1.1 behaves differently, the text says so, and release 1.1 builds from its own commit.
+
 .. contents::
    :local:
    :depth: 1
@@ -86,9 +88,9 @@ Every accepted lookup gives exactly one result: ``res_index`` and the tag of the
 Requests and channels
 ---------------------
 
-A node request carries the node address and a tag. The address is ``{4'b0000, node_index[27:0]}``. The tag is ``{7'b0000000, engine[1:0], context[6:0]}``. The fabric returns the tag unchanged with the node. The channel of a node is ``node_index[p+1:p]``, where ``p`` is the ``INTERLEAVE`` register (0 to 31, with index bits above 27 read as zero). The reset value 26 is a coarse interleave, in which each quarter of the node space lives on one channel. The value 0 is a fine interleave.
+A node request carries the node address and a tag. The address is ``{4'b0000, node_index[27:0]}``. The tag is ``{6'b000000, epoch, engine[1:0], context[6:0]}``, with the reset epoch (section *Reset epoch*) in bit 9. The fabric returns the tag unchanged with the node. In release 1.1 the tag is ``{7'b0000000, engine[1:0], context[6:0]}``. The channel of a node is ``node_index[p+1:p]``, where ``p`` is the ``INTERLEAVE`` register (0 to 31, with index bits above 27 read as zero). The reset value 26 is a coarse interleave, in which each quarter of the node space lives on one channel. The value 0 is a fine interleave.
 
-A response is dropped and counted in ``DROPPED`` when its engine field is ``ENGINES`` or more, or when its context is not waiting for a response. Response tag bits [15:9] are ignored. A dropped response has no other effect.
+A response is dropped and counted in ``DROPPED`` when its tag bit 9 differs from the epoch, when its engine field is ``ENGINES`` or more, or when its context is not waiting for a response. Response tag bits [15:10] are ignored (bits [15:9] in release 1.1). A dropped response has no other effect.
 
 Walk engines
 ------------
@@ -167,18 +169,38 @@ While a domain is in reset, no port of that domain accepts a transfer: ``lkp_rea
 Reset of ``clk_core`` alone
 ---------------------------
 
-Every context is freed and every lookup in flight is lost. Registers return to their reset values and counters to zero. Root memory keeps its contents.
+Every context is freed and every lookup in flight is lost. Registers return to their reset values and counters to zero, except the epoch and the sent flag, which have no reset. Root memory keeps its contents.
 
 A drain window follows, and ``lkp_ready`` stays low until it ends. The window ends once 256 cycles have passed without a response transfer on any channel, counted from the end of the reset, and every response transfer starts the count again. With no response it lasts 256 cycles. The channels keep taking responses at their normal rate, at most one a cycle for each engine, so ``chN_rsp_ready`` can fall when several channels answer one engine, for no more cycles in a row than the bound given with the latencies in :doc:`interface`. Every response in the window finds no waiting context and is dropped and counted.
 
-The count starts again on each response because a channel takes at most one response a cycle. With a coarse interleave, all four engines can have every context waiting on channel 0, and those 512 responses need at least 512 cycles after the reset, twice a fixed window of 256. The integration notes in :doc:`interface` give the rule that the fabric keeps for these responses. A response that breaks it may reach a context that a new lookup has taken, and that lookup then returns a wrong result with nothing counted.
+The count starts again on each response because a channel takes at most one response a cycle. With a coarse interleave, all four engines can have every context waiting on channel 0, and those 512 responses need at least 512 cycles after the reset, twice a fixed window of 256.
+
+A response from before the reset that comes after the window carries the old epoch, so it is dropped and counted as well (section *Reset epoch*). Release 1.1 has no epoch. There, such a response may reach a context that a new lookup has taken, and that lookup returns a wrong result with nothing counted, so the fabric must keep the drain-window rule of the integration notes in :doc:`interface`.
 
 A control transfer that is waiting when the reset ends is carried out then. The core half of the handshake (its acknowledge and read-data registers) is cleared by the reset only once the synchronized ``cfg_req`` is low, so every four-phase cycle completes once, with stable data.
 
 Reset of ``clk_cfg`` alone
 --------------------------
 
-The transfer on the control port is abandoned and ``cfg_ack`` falls. The core side finishes an access that it has started. The handshake starts clean once both the request and the acknowledge are low. Lookups, walks and results go on.
+The transfer on the control port is abandoned and ``cfg_ack`` falls. The core side finishes an access that it has started. The handshake starts clean once both the request and the acknowledge are low. Lookups, walks and results go on, and the epoch and the sent flag keep their values.
+
+Reset epoch
+-----------
+
+The epoch marks each node request with the ``clk_core`` reset interval in which it left, so that a response to a request from before a reset is told apart from a response to a new request on the same context, however late it comes. Two flops on ``clk_core`` hold it, and neither has a reset:
+
+* the epoch, which drives bit 9 of every request tag,
+* the sent flag, which is set by any request transfer on any channel (``chN_req_valid`` and ``chN_req_ready`` both high).
+
+The epoch toggles in the first cycle in which stage 3 of the core reset synchronizer is asserted, and only when the sent flag is set. The toggle clears the sent flag. The request ports closed a cycle earlier, with stage 2, so every request that left before the reset carries the old epoch and none leaves with it afterwards. A reset with no request transfer since the last toggle leaves the epoch alone. Two resets with no request between them, such as a second reset inside the drain window, therefore leave the epoch where the first one put it.
+
+The crossbar compares ``chN_rsp_tag[9]`` with the epoch as a response is taken. A response of the other epoch is taken like any other (``chN_rsp_ready`` is unchanged), but its skid entry is written with the valid bit clear. It is counted in ``DROPPED`` from the cycle in which it is taken, whatever its engine and context fields, and no engine sees it. The engine requests, the grant and the engine registers work as in release 1.1.
+
+A response carries the epoch of its request, so it is dropped after an odd number of toggles and passes the epoch check after an even number. A response from before the last reset that followed a request transfer is thus dropped whenever it comes. Only a response owed across two such resets can reach a context again, and the integration notes in :doc:`interface` give the rule that the fabric keeps for it.
+
+The values of both flops at power-up are arbitrary, and every value is correct. The first requests carry whatever epoch the flop holds, and a sent flag that powers up set costs only one more toggle at the first reset. A reset of ``clk_cfg`` alone leaves both flops alone. Scan shift leaves them at arbitrary values, as it does every register, and a ``clk_core`` reset follows shift as before. A response owed from before shift is therefore sure to be dropped only inside the drain window of that reset, as in release 1.1.
+
+The drain window, ``lkp_ready`` and every latency are the same as in release 1.1.
 
 Modes
 =====
@@ -245,7 +267,8 @@ The loop from a node response at the pins to its dependent request at the pins:
 =======  ==========================  ==============================================================
 cycle    where                       work
 =======  ==========================  ==============================================================
-0        channel input skid          capture the 311 used node bits and the tag
+0        channel input skid          capture the 311 used node bits and the tag, clear the entry's
+                                     valid bit for a response of the other epoch
 1        crossbar, engine input      check the tag, arbitrate, steer to the engine node register,
                                      drive the context read address
 2        engine                      memory read, key-bit select, candidate bits, group counts,
@@ -281,9 +304,10 @@ unit                   function
 ``lpm_passthru``       two 536-bit register stages
 ``lpm_cfg_port``       control port on ``clk_cfg``, its half of the handshake
 ``lpm_cfg_regs``       core half of the handshake, registers and counters
+``lpm_epoch``          epoch and sent flag of the node tags
 =====================  ==========================================================================
 
-Memories, clock gates and synchronizers sit behind wrappers: ``lpm_sram_2048x39`` (root memories ``u_root_v4`` and ``u_root_v6``, single port), ``lpm_sram_128x64_1r1w`` (``u_key`` and ``u_state`` in every engine), ``lpm_clock_gate``, ``lpm_sync`` and ``lpm_reset_sync``.
+Memories, clock gates, synchronizers and tie cells sit behind wrappers: ``lpm_sram_2048x39`` (root memories ``u_root_v4`` and ``u_root_v6``, single port), ``lpm_sram_128x64_1r1w`` (``u_key`` and ``u_state`` in every engine), ``lpm_clock_gate``, ``lpm_sync``, ``lpm_reset_sync`` and ``lpm_revision`` (the tie pairs of ``REVISION``).
 
 Unit interfaces
 ---------------
@@ -299,6 +323,10 @@ Engine ``e`` to request arbiter: ``req_valid``, ``req_node[27:0]``, ``req_channe
 Engine ``e`` and intake to result merge: ``valid``, ``index[27:0]``, ``tag[15:0]``, ``ready``.
 
 Engine to control registers: one-cycle pulses ``step_event``, ``drop_event`` and ``park_event``, and the ``interleave[4:0]`` input.
+
+Crossbar to control registers: ``drop_events[3:0]``, a pulse on a channel for each response that the crossbar drops there. With four engines every dropped response gives exactly one pulse. With fewer, a drop by engine number and an epoch drop on one channel in one cycle give one pulse between them.
+
+Epoch to crossbar and request arbiter: ``epoch``, the flop output.
 
 Crossbar to intake: ``ch_rsp_taken[3:0]``, a one-cycle pulse for each channel in the cycle after a response transfer on it.
 
@@ -345,3 +373,14 @@ east edge, mid height                      result merge and FIFO
 Signals route on M2 to M7. The crossbar runs north to south on M5 and M7, and the pass-through west to east on M4 and M6 (M6 alone over the macros, which block M1 to M4). North and south pins sit on M5 at 0.096 um and M7 at 0.192 um pitch, about 75 um an edge centred over the engines. West and east pins sit on M4 and M6.
 
 The power grid is M1 followpins with VDD and VSS straps on M6 and M7 only, at most 25% of their tracks. Each rail is fed on its M7 straps at points of a uniform 40 um square array, which stands for the chip's supply array. VDD points lie at (2.0 + 40 i, 1.28 + 40 j) um from the block's origin and VSS points half a pitch higher, at (2.0 + 40 i, 21.28 + 40 j) um, each moved along x onto the nearest strap of its net. The chip places every slice on this pitch at this offset, as :doc:`integration` states. The derived kit is written at build time from the installed ASAP7 without M8, M9, V7 and V8.
+
+Spare cells and revision ties
+-----------------------------
+
+Release 1.2 prepares the layout for fixes in metal alone. Release 1.1 has neither of the following.
+
+Spare cells make up about 1% of the placed instances. They stand in clusters on a regular grid over the standard-cell area, and each cluster holds a scan flop, NAND, NOR, AOI, OAI and XOR gates, inverters, a buffer and a tie-high and tie-low pair. Their inputs are tied, their outputs are left open, and the flop clocks are tied off, so a metal change joins a flop to the nearest clock leaf when it is used. Repair and sweeping keep every spare. No register of the design is more than about 25 um from a spare flop.
+
+Spare flops are on no scan chain. The scan check leaves out exactly the flops that are named as spares and have their clock pin tied, and it still fails on any other flop outside the chains. The epoch and sent flag flops are scan flops and join the chain of their clock leaf.
+
+Each bit of ``REVISION`` is driven by one cell of a tie-high and tie-low pair. The eight pairs are placed together beside the control registers and kept through synthesis and repair, so that a metal change alone sets a new revision.
