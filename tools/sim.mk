@@ -13,3 +13,10 @@ endef
 define netlist_options
 -nospecify $(foreach model,$(1),-v $(model))
 endef
+
+# Options for a module whose flops start at random two-state values, as a chip powers up, instead of
+# unknown. The epoch and its sent flag have no reset, so a four-state run would keep them unknown.
+# random_start_options MODULE
+define random_start_options
+--two-state=random:1 --two-state-module $(1)
+endef
