@@ -459,12 +459,13 @@ EPOCH_CHECKS := $(EPOCH_DIR)/checks
 EPOCH_NETLIST := $(EPOCH_FLOW)/final.v
 EPOCH_MAKE = $(MAKE) -o $(EPOCH_FLOW)/final.odb -o $(EPOCH_FLOW)/final.gds FLOW_DIR=$(EPOCH_FLOW) \
 	CHECK_DIR=$(EPOCH_CHECKS) MEMORY_FILES=$(EPOCH_SRC)/tb/sim_files.f \
+	MEMORY_OPTIONS="$(call random_start_options,lpm_epoch)" \
 	EQUIV_DESIGN=$(EPOCH_SRC)/design.json EQUIV_HINTS=$(EPOCH_SYNTH)/hints EQUIV_FINAL_DEPS=
 EPOCH_OWN_CHECKS := epoch-measure epoch-xcheck epoch-xcheck-netlist epoch-scan-shift epoch-equiv-final \
 	epoch-memory-checks merge-test
 EPOCH_THRESHOLD_CELLS := $(EPOCH_CHECKS)/cells/threshold_cells.v
 
-.PHONY: epoch-measure epoch-xcheck epoch-xcheck-netlist epoch-scan-shift epoch-equiv-final epoch-memory-checks
+.PHONY: epoch-offset-drop epoch-measure epoch-xcheck epoch-xcheck-netlist epoch-scan-shift epoch-equiv-final epoch-memory-checks
 
 $(EPOCH_THRESHOLD_CELLS): tests/netlist/threshold_cells.py $(CELL_MODELS)
 	python3 tests/netlist/threshold_cells.py $@ $(CELL_MODELS)
@@ -492,7 +493,28 @@ epoch-xcheck-netlist: $(EPOCH_SRC)/design.json $(EPOCH_THRESHOLD_CELLS)
 epoch-measure: $(EPOCH_FLOW)/final.gds
 	$(EPOCH_MAKE) measure MEASURE_SCRIPTS="$(MEASURE_SCRIPTS) spare_distance"
 
-epoch-scan-shift:
+# The ECO layout with the feed array at the worst point of release 1.1's offset window, judged by the
+# sign-off command's power and ir checks. The ECO keeps the start database's grid, so the feed points
+# come from release 1.1's grid stage.
+EPOCH_OFFSET := $(EPOCH_DIR)/offset
+
+epoch-offset-drop: $(EPOCH_FLOW)/final.gds
+	@rm -rf $(EPOCH_OFFSET)/signoff
+	@mkdir -p $(EPOCH_OFFSET)
+	FEED_OFFSET_X=3.728 FEED_OFFSET_Y=1.280 POWER_SOURCES=$(EPOCH_OFFSET)/power_sources.toml \
+		$(call layout_command,flow/power_sources.tcl) > $(EPOCH_OFFSET)/sources.log 2>&1
+	python3 flow/feed_config.py signoff/$(DESIGN)_epoch.toml $(EPOCH_OFFSET)/power_sources.toml \
+		> $(EPOCH_OFFSET)/$(DESIGN)_epoch.toml
+	signoff run $(EPOCH_OFFSET)/$(DESIGN)_epoch.toml --only power,ir -j $(THREADS) --out $(EPOCH_OFFSET)/signoff \
+		> $(EPOCH_OFFSET)/signoff.log 2>&1 || true
+	grep -E "feed array" $(EPOCH_OFFSET)/sources.log
+	grep -E "^SIGNOFF" $(EPOCH_OFFSET)/signoff.log
+	python3 -c 'import json, sys; [print(item["name"], item["text"]) for item in json.load(open(sys.argv[1]))["checks"]["ir"]["items"]]' \
+		$(EPOCH_OFFSET)/signoff/report.json | tee $(EPOCH_OFFSET)/drop.txt
+	@test $$(grep -cE "^drop/(VDD|VSS) " $(EPOCH_OFFSET)/drop.txt) -eq 2 || { echo "epoch-offset-drop: no drop figure"; exit 1; }
+
+# The scan bench's file list names the threshold cells of the release check folder.
+epoch-scan-shift: $(THRESHOLD_CELLS)
 	$(EPOCH_MAKE) scan-shift CHECK_NETLIST=$(EPOCH_NETLIST) SCAN_REPORT=$(EPOCH_FLOW)/reports/scan_chains.rpt
 
 epoch-equiv-final: $(EPOCH_SRC)/design.json

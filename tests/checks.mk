@@ -13,6 +13,7 @@ THRESHOLD_CELLS := $(CHECK_DIR)/cells/threshold_cells.v
 NETLIST_OPTIONS = $(call netlist_options,$(CELL_MODELS))
 ALL_PASSED := '^[0-9]+ passed, 0 failed$$'
 MEMORY_FILES ?= tb/sim_files.f
+MEMORY_OPTIONS ?=
 
 .PHONY: xcheck xcheck-netlist xcheck-damaged scan-shift scan-shift-damaged check-netlist-present memory-checks \
 	handoff-pins-damaged handoff-band-damaged merge-test merge-test-mutant
@@ -59,7 +60,7 @@ xcheck-damaged:
 memory-checks:
 	@mkdir -p $(CHECK_DIR)/memory
 	@failed=0; for test in smoke workload; do \
-		timeout $(CHECK_TIMEOUT) $(call sim_command,$(MEMORY_FILES),tb_housefly_lpm) +test=$$test \
+		timeout $(CHECK_TIMEOUT) $(call sim_command,$(MEMORY_FILES),tb_housefly_lpm) $(MEMORY_OPTIONS) +test=$$test \
 			> $(CHECK_DIR)/memory/$$test.log 2>&1 || failed=1; \
 		grep -q '^BENCH PASS' $(CHECK_DIR)/memory/$$test.log && ! grep -q 'BENCH FAIL' $(CHECK_DIR)/memory/$$test.log \
 			|| { echo "memory-checks: $$test failed, see $(CHECK_DIR)/memory/$$test.log"; failed=1; }; \
