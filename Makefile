@@ -465,7 +465,7 @@ EPOCH_OWN_CHECKS := epoch-measure epoch-xcheck epoch-xcheck-netlist epoch-scan-s
 	epoch-memory-checks merge-test
 EPOCH_THRESHOLD_CELLS := $(EPOCH_CHECKS)/cells/threshold_cells.v
 
-.PHONY: epoch-offset-drop epoch-measure epoch-xcheck epoch-xcheck-netlist epoch-scan-shift epoch-equiv-final epoch-memory-checks
+.PHONY: epoch-doc-picture epoch-offset-drop epoch-measure epoch-xcheck epoch-xcheck-netlist epoch-scan-shift epoch-equiv-final epoch-memory-checks
 
 $(EPOCH_THRESHOLD_CELLS): tests/netlist/threshold_cells.py $(CELL_MODELS)
 	python3 tests/netlist/threshold_cells.py $@ $(CELL_MODELS)
@@ -522,6 +522,10 @@ epoch-equiv-final: $(EPOCH_SRC)/design.json
 
 epoch-memory-checks: $(EPOCH_SRC)/design.json
 	$(EPOCH_MAKE) memory-checks
+
+# The README's picture, drawn from the ECO layout.
+epoch-doc-picture: $(EPOCH_FLOW)/final.gds
+	$(EPOCH_MAKE) doc-picture
 
 epoch-checks: $(EPOCH_FLOW)/final.gds
 	failed=0; \
