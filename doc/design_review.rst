@@ -152,12 +152,12 @@ The plan was reviewed against the requirements before design work, by reading al
      - The locked testbench fails any request whose tag bits 15 to 9 are not zero, so the first request after a reset that sets the epoch to 1 fails, and a gate-level run from random or all-ones states can fail on the very first. Its tag filler writes random bits into response tag bits 15 to 9, so about half of the real responses would read as the other epoch and their lookups would never finish. Its control run expects zero at 0x0004, where ``REVISION`` reads 0x12.
      - high
      - The ECO's bench patch makes these three edits beside the checks that it adds, and no other. The request tag check and the filler narrow to bits 15 to 10, bit 9 is checked against the epoch, and the probe at 0x0004 becomes the ``REVISION`` check.
-     - the ECO's bench runs on the patched RTL, and the bench patch itself, which removes no other check
+     - the release 1.2 bench on the patched RTL (16 of 16 runs pass in the sign-off command), and the bench patch itself, which removes no other check
    * - R29
      - ``rst_core_n`` low for 4 cycles, high for 1 and low for 4 again. Stages 2 and 3 of the synchronizer are never released together, so no request leaves between the pulses, but a toggle keyed to reset entry or exit fires twice and brings the old epoch back. A second reset inside the drain window does the same. A fabric stalled across both resets then returns old responses with the current epoch, and after the second drain window they reach the contexts of new lookups.
      - medium
      - A sent flag without reset, set by any request transfer and cleared by the toggle. The epoch toggles only while the flag is set, in the first cycle with stage 3 asserted, after the ports have closed.
-     - the ECO bench run with two ``clk_core`` resets and no request between them, followed by late responses from before the first, which must be dropped and counted, and the reference model's ``test_epoch_two_resets``
+     - ``epoch_twice`` on the release 1.2 bench (two pulses of ``rst_core_n`` one cycle apart, and a second reset inside the drain window, each followed by late responses from before the first, which must be dropped and counted), ``epoch_late`` and ``epoch_resets``, and the reference model's ``test_epoch_two_resets``
    * - R30
      - The scan check fails on any scan flop outside the 16 chains and on any flop without scan. At least 35 spare flops are needed to keep every register within 25 um of one, and none of them can shift with a tied clock. The new functional flops come out of synthesis without scan, and the ECO runs neither the scan swap nor the chain stitching.
      - medium

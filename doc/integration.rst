@@ -48,20 +48,23 @@ changes:
   responses.
 - ``chN_req_tag[9]`` is now driven from a register, the epoch flop, which feeds all four channels,
   and ``chN_rsp_tag[9]`` is now read, into the skid valid logic and the drop count. Both pins
-  gain timing arcs against the 455 ps channel budget in the release 1.2 timing views. Their slack
-  is still to come (figure from the release 1.2 run).
+  gain timing arcs against the 455 ps channel budget in the release 1.2 timing views. In the
+  release 1.2 sign-off run the worst output path to ``chN_req_tag[9]`` keeps +111.8 ps of setup at
+  SS and +122.8 ps of hold at FF, and the worst path from ``chN_rsp_tag[9]`` +63.9 ps and
+  +53.5 ps (the timer on that run's layout, parasitics and functional constraints).
 - The fabric rule for responses owed across a ``clk_core`` reset changes (section *Clocks and
   resets*). A response from before the last reset that followed request transfers is now dropped
   and counted whenever it comes, so the drain-window rule of release 1.1 no longer binds. Only a
   response owed across two such resets can still reach a new lookup.
 - ``REVISION`` at address 0x0004 reads 0x12. Releases 1.0 and 1.1 read zero there, so software can
   tell the three apart.
-- Spare cells, about 1% of the placed instances (figure from the release 1.2 run), stand in
-  clusters over the standard-cell area for fixes in metal alone. Their flops are on no scan chain
-  (section *Scan*).
-- The clk_core mean register arrival is held within 3 ps of release 1.0's, as in release 1.1
-  (figure from the release 1.2 run). The drain window, ``lkp_ready`` and every latency are
-  unchanged.
+- 550 spare cells, 1.0% of the placed instances, stand in 50 clusters over the standard-cell area
+  for fixes in metal alone, and no register is more than 18.1 um from a spare flop (``make
+  epoch-measure``). Their flops are on no scan chain (section *Scan*). A metal change must clear
+  their dont_touch before it joins them.
+- The clk_core mean register arrival stays within 3 ps of release 1.0's, as in release 1.1: -1.3,
+  +0.8 and +2.3 ps at SS, TT and FF (``make epoch-measure``). The drain window, ``lkp_ready`` and
+  every latency are unchanged.
 
 Outline and pins
 ================
@@ -229,8 +232,7 @@ ps of uncertainty, so a capturing register of the chip whose clock comes later t
 needs hold padding on the chip's side. The release 1.1 layout holds 3,539 hold buffers, 3,254 of
 them behind input ports, 117 on scan shift paths, 164 between registers and 4 others
 (``make hold-buffers``, record *Release 1.1*, and record *Hold buffers by cause* for the method).
-The release 1.2 layout adds input paths from ``chN_rsp_tag[9]``, and its count is still to come
-(figure from the release 1.2 run).
+The release 1.2 layout holds 3,542: the repair of the patch added three.
 
 ``make handoff`` builds the views into ``build/handoff/``:
 
@@ -313,8 +315,8 @@ The table comes from ``build/flow/reports/scan_chains.rpt`` of the release 1.1 l
 ``clk_core`` flops and 138 ``clk_cfg`` flops), and ``make scan-shift`` shifted all 16 chains in
 simulation. Each flop's position and polarity is in ``scan_chain_flops.rpt`` beside it.
 
-In release 1.2 the epoch and sent flag flops join the chain of their clock leaf, so chain lengths
-change (figure from the release 1.2 run). The spare flops are on no chain. Their clocks are tied
+In release 1.2 the epoch and sent flag flops join the chain of their clock leaf, so chains 4 and 6
+hold 875 flops each and the chains 13,250 flops in all (``build/epoch/flow/reports/scan_chains.rpt``). The spare flops are on no chain. Their clocks are tied
 off, and the test program does not see them. Shift leaves the epoch arbitrary like every other
 register, so a response owed from before shift is sure to be dropped only inside the drain window of
 the ``clk_core`` reset that follows.
