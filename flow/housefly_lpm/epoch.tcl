@@ -311,6 +311,20 @@ foreach net [[block] getNets] {
 dict for {name inst} $start_cells {
     $inst setDoNotTouch 1
 }
+
+# The revision ties and their nets stay dont_touch for good, as the spares do. Repair otherwise
+# moves a tie to its loads and buffers its net, and in one run it took seven of the eight ties that
+# drive a bit up to 40 um away from their partners.
+foreach name [lsearch -all -inline $patch_cells {u_cfg_regs.u_revision.*}] {
+    set inst [[block] findInst $name]
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+}
+
 proc tool_eco_repair_settings {} {}
 if {[info exists ::env(FLOW_ECO_OPTIONS)]} {
     source $::env(FLOW_ECO_OPTIONS)
@@ -332,7 +346,11 @@ check_placement -verbose
 
 # CELL COUNTS
 # New cells are the patch, the repair and the spares. Every start cell must be where it was.
-set counts {patch 0 repair 0 spare 0 moved 0}
+set counts {patch 0 repair 0 spare 0}
+set patch_names {}
+foreach inst $patch_insts {
+    dict set patch_names [$inst getName] 1
+}
 set new_insts {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]
@@ -345,7 +363,7 @@ foreach inst [[block] getInsts] {
     lappend new_insts $inst
     if {[string match spare_* $name]} {
         dict incr counts spare
-    } elseif {[lsearch -exact [concat $patch_cells $patch_registers] $name] >= 0} {
+    } elseif {[dict exists $patch_names $name]} {
         dict incr counts patch
     } else {
         dict incr counts repair
