@@ -527,7 +527,10 @@ def breakdown(arguments):
     count_by_kind = collections.Counter()
     count_by_unit = collections.Counter()
     for name, power in powers.items():
-        if not netlist[name]["pins"]:
+        # Taps, fill and decaps have no connections and draw nothing. A cell of the design may also
+        # be left open, as the unused half of each revision tie pair is: it counts in the unit of its
+        # name.
+        if not netlist[name]["pins"] and (power["total"] == 0.0 or name not in units):
             continue
         kind, unit = kinds[name], units[name]
         by_kind[kind] += power["total"]
@@ -536,9 +539,9 @@ def breakdown(arguments):
         count_by_unit[unit] += 1
         for column in ("internal", "switching", "leakage"):
             columns_by_unit[unit][column] += power[column]
-    unpowered = sum(power["total"] for name, power in powers.items() if not netlist[name]["pins"])
+    unpowered = sum(power["total"] for name, power in powers.items() if not netlist[name]["pins"] and name not in units)
     if unpowered != 0.0:
-        raise BreakdownError(f"cells without connections draw {unpowered:.6f} mW")
+        raise BreakdownError(f"cells without connections and without a unit by name draw {unpowered:.6f} mW")
     for name, value in added.items():
         by_kind["added memory power"] += value
         by_unit[MEMORY_UNIT]["added memory power"] += value
