@@ -19,3 +19,24 @@ housefly_lpm,setup_slack_ns,0.045388
 housefly_lpm,synth_cells,41548
 housefly_lpm,timed_endpoints,56906
 housefly_lpm,wire_length_um,709596
+housefly_lpm-epoch,bench_cycles,18576
+housefly_lpm-epoch,bench_fine_interleave_steps_per_cycle,2.332
+housefly_lpm-epoch,bench_ipv4_lookups_per_cycle,1
+housefly_lpm-epoch,bench_one_subtree_steps_per_cycle,1
+housefly_lpm-epoch,bench_passthru_latency_cycles,2
+housefly_lpm-epoch,bench_step_latency_cycles,7
+housefly_lpm-epoch,bench_steps_per_cycle,4
+housefly_lpm-epoch,cell_area_um2,8718.33
+housefly_lpm-epoch,core_area_um2,37298
+housefly_lpm-epoch,die_area_um2,38155.3
+housefly_lpm-epoch,excepted_endpoints,340
+housefly_lpm-epoch,exceptions,14
+housefly_lpm-epoch,hold_slack_ns,0.006509
+housefly_lpm-epoch,logic_power_mw,18.439
+housefly_lpm-epoch,max_delays_ns,4.709
+housefly_lpm-epoch,period_ns,0.909
+housefly_lpm-epoch,power_mw,66.9983
+housefly_lpm-epoch,setup_slack_ns,0.045304
+housefly_lpm-epoch,synth_cells,41761
+housefly_lpm-epoch,timed_endpoints,56930
+housefly_lpm-epoch,wire_length_um,715662
