@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading alone, in three parts: ordinary operation, limits with errors and mode changes, and budgets. Each row gives the failing case that the review worked through, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are testbench runs (``+test=NAME``) unless stated. R15 and R16 were worked through the frozen RTL. R17 to R21 came from a later review of the memory clock gates, the power grid and the outline, and R22 to R26 from a review of the plan for release 1.1. R27 to R31 came from a review of the plan for release 1.2, worked through against the released RTL, testbench and scripts. Their runs belong to the release 1.2 ECO, and the table gives no result for them until its sign-off run.
+The plan was reviewed against the requirements before design work, by reading alone, in three parts: ordinary operation, limits with errors and mode changes, and budgets. Each row gives the failing case that the review worked through, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are testbench runs (``+test=NAME``) unless stated. R15 and R16 were worked through the frozen RTL. R17 to R21 came from a later review of the memory clock gates, the power grid and the outline, and R22 to R26 from a review of the plan for release 1.1. R27 to R31 came from a review of the plan for release 1.2, worked through against the released RTL, testbench and scripts. Their runs belong to the release 1.2 ECO, and their results come from ``make signoff`` on a clean checkout of commit 90e437f (record *Release 1.2*).
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +147,7 @@ The plan was reviewed against the requirements before design work, by reading al
      - A response of the other epoch held at its skid head and offered to no engine adds a term to each channel's request in the crossbar. The grant changes, and with it the selects of every engine's node register, context register, response valid, node clock gate and context read address. Each of these becomes a changed register, and copying their fan-in cones puts about 2,500 cells into the patch, against a target of 550, with as many swept cells to list.
      - high
      - A response of the other epoch is taken and dropped as it arrives. Its skid entry is written with the valid bit clear, and it is counted in ``DROPPED`` from that cycle. The engine requests, the grant and every engine register keep their function.
-     - the ECO's patch report (cells added and removed) and the [frozen] figures of the release 1.2 sign-off run
+     - the ECO's patch report (129 patch cells and 25 repair cells added, 74 removed, no engine register in the patch) and the [frozen] figures of the release 1.2 sign-off run (no start cell moved or resized)
    * - R28
      - The locked testbench fails any request whose tag bits 15 to 9 are not zero, so the first request after a reset that sets the epoch to 1 fails, and a gate-level run from random or all-ones states can fail on the very first. Its tag filler writes random bits into response tag bits 15 to 9, so about half of the real responses would read as the other epoch and their lookups would never finish. Its control run expects zero at 0x0004, where ``REVISION`` reads 0x12.
      - high

@@ -37,9 +37,9 @@ Release 1.1 is a drop-in replacement for release 1.0. The chip sees these change
 
 Release 1.2 adds a reset epoch to the node tags, a ``REVISION`` register and spare cells. It is an
 ECO on the release 1.1 layout, so the pins, the outline, the port budgets, the feed array and the
-locked limits stay, and release 1.1 still builds from its commit. The release 1.2 layout has not
-been run yet, and the figures that only it can give are marked below. The chip sees these
-changes:
+locked limits stay, and release 1.1 still builds from its commit. The release 1.2 figures below come
+from ``make signoff`` on a clean checkout of commit 90e437f, which gave SIGNOFF PASS with every own
+check passing (record *Release 1.2*). The chip sees these changes:
 
 - Tag bit 9 is driven and checked. ``chN_req_tag[9]`` carries the epoch, and a response whose
   ``chN_rsp_tag[9]`` differs from it is taken, dropped and counted. Release 1.1 drove bits [15:9]
@@ -49,15 +49,17 @@ changes:
 - ``chN_req_tag[9]`` is now driven from a register, the epoch flop, which feeds all four channels,
   and ``chN_rsp_tag[9]`` is now read, into the skid valid logic and the drop count. Both pins
   gain timing arcs against the 455 ps channel budget in the release 1.2 timing views. In the
-  release 1.2 sign-off run the worst output path to ``chN_req_tag[9]`` keeps +111.8 ps of setup at
-  SS and +122.8 ps of hold at FF, and the worst path from ``chN_rsp_tag[9]`` +63.9 ps and
-  +53.5 ps (the timer on that run's layout, parasitics and functional constraints).
+  release 1.2 sign-off run the worst output path to ``chN_req_tag[9]`` keeps +114.4 ps of setup at
+  SS and +121.7 ps of hold at FF, and the worst path from ``chN_rsp_tag[9]`` +63.7 ps and
+  +53.5 ps (the open timer on that run's layout and parasitics, with the functional constraints).
 - The fabric rule for responses owed across a ``clk_core`` reset changes (section *Clocks and
   resets*). A response from before the last reset that followed request transfers is now dropped
   and counted whenever it comes, so the drain-window rule of release 1.1 no longer binds. Only a
   response owed across two such resets can still reach a new lookup.
 - ``REVISION`` at address 0x0004 reads 0x12. Releases 1.0 and 1.1 read zero there, so software can
-  tell the three apart.
+  tell the three apart. Each of its eight bits is wired to one of a tie-high and tie-low pair, and
+  the sixteen ties stand within 2 um of each other beside the control registers, so that a change
+  of the metal connections alone sets a new revision.
 - 550 spare cells, 1.0% of the placed instances, stand in 50 clusters over the standard-cell area
   for fixes in metal alone, and no register is more than 18.1 um from a spare flop (``make
   epoch-measure``). Their flops are on no scan chain (section *Scan*). A metal change must clear
@@ -234,7 +236,8 @@ them behind input ports, 117 on scan shift paths, 164 between registers and 4 ot
 (``make hold-buffers``, record *Release 1.1*, and record *Hold buffers by cause* for the method).
 The release 1.2 layout holds 3,542: the repair of the patch added three.
 
-``make handoff`` builds the views into ``build/handoff/``:
+``make handoff`` builds the views of the release 1.2 layout into ``build/epoch/handoff/``, and
+``make release-1-1-handoff`` those of the release 1.1 layout into ``build/handoff/``:
 
 ====================================  ==========  ================================================
 view                                  sets        use
@@ -316,8 +319,9 @@ The table comes from ``build/flow/reports/scan_chains.rpt`` of the release 1.1 l
 simulation. Each flop's position and polarity is in ``scan_chain_flops.rpt`` beside it.
 
 In release 1.2 the epoch and sent flag flops join the chain of their clock leaf, so chains 4 and 6
-hold 875 flops each and the chains 13,250 flops in all (``build/epoch/flow/reports/scan_chains.rpt``). The spare flops are on no chain. Their clocks are tied
-off, and the test program does not see them. Shift leaves the epoch arbitrary like every other
+hold 875 flops each and the chains 13,250 flops in all (``build/epoch/flow/reports/scan_chains.rpt``,
+and ``make epoch-scan-shift`` shifted all 16 chains). The spare flops are on no chain. Their clocks
+are tied off, and the test program does not see them. Shift leaves the epoch arbitrary like every other
 register, so a response owed from before shift is sure to be dropped only inside the drain window of
 the ``clk_core`` reset that follows.
 
@@ -379,7 +383,7 @@ offset of the VDD array           drop on VDD               drop on VSS
 ================================  ========================  ========================
 
 The drop at the interface offset comes from the sign-off power and ir checks on the release 1.1
-layout. The second row is release 1.0's worst offset, found by our estimate over a 4 um grid and
+layout; those of the release 1.2 layout read the same, 2.08% (14.5 mV) and 2.19% (15.3 mV). The second row is release 1.0's worst offset, found by our estimate over a 4 um grid and
 measured by ``make offset-drop``; there the feed columns fall between the memory columns, and the
 worst nodes are the key memories of engines 1 and 3.
 
@@ -398,7 +402,8 @@ x offset of the VDD array         -3.184 to 10.064 um (stated 2.0 um)
 y offset of the VDD array         1.088 to 1.280 um (stated 1.28 um)
 grid offsets, snap intervals      48 and 30 inside the window
 worst point in the window         (3.728, 1.280) um: 2.89% on VDD and 2.00% on VSS
-                                  by the sign-off check (2.89% on VDD by the estimate)
+                                  by the sign-off check (2.89% on VDD by the estimate);
+                                  release 1.2: 2.89% and 2.02% (``make epoch-offset-drop``)
 first offsets outside, estimate   x = -3.760 um, VSS 3.17%; x = 10.640 um, VSS 6.14%;
                                   y = 0.896 um, VSS 4.17%; y = 1.472 um, VSS 3.74%
 ================================  ====================================================

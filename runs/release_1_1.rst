@@ -34,7 +34,8 @@ come within 1.1 ps of the netlist at the ports.
 Release run
 -----------
 
-Release 1.1 is cut from commit 52a3db8, tagged ``v1.1``. That commit differs from commit ee0c0fd in
+Release 1.1 is cut from commit 52a3db8, tagged ``v1.1`` in the release checkout only (the
+repository holds no tags). That commit differs from commit ee0c0fd in
 the repair round's comment, the hand-off timing check, CI and documents; no RTL, constraint, flow
 setting or stage input that changes the layout.
 

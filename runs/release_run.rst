@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is cut from commit f47e778, tagged ``v1.0``. That commit differs from commit 83661a6 of
+Release 1.0 is cut from commit f47e778, tagged ``v1.0`` in the release checkout only (the
+repository holds no tags). That commit differs from commit 83661a6 of
 the *Closure run* only in documents and in the hand-off read-back script; no RTL, constraint, flow
 script or setting changed.
 

@@ -70,6 +70,8 @@ release 1.1                 detailed route  +36.1    0        -42.2   --        
 release 1.1                 repair, fill    +35.9    0        +5.4    --        0     55,294  8,887
 release 1.1                 hold trim       +35.9    0        +5.4    --        0     54,262  8,806
 release 1.1                 sign-off        +45.4    0        +6.5    --        0     54,262  8,806
+release 1.2 ECO             ECO stage       +35.9    0        +5.3    --        0     54,892  8,872
+release 1.2 ECO             sign-off        +45.3    0        +6.5    --        0     54,892  8,872
 ==========================  ==============  =======  =======  ======  ========  ====  ======  =========
 
 Synthesis slack is the synthesis tool's own estimate of the layout. In the first full pass the
@@ -97,5 +99,9 @@ drive scan_out across the die set its WNS; placement repair buffers them. Record
   of the sign-off command ran on it.
 - release 1.1, built from a clean checkout of commit ee0c0fd by ``make signoff``: *Release 1.1*. The
   clock stage repairs no hold any more, so its hold column is negative until the repair round. The
-  clean checkout of commit 52a3db8, tagged ``v1.1``, rebuilt the same layout byte for byte, so its
+  clean checkout of commit 52a3db8 (tagged ``v1.1`` there, not in the repository) rebuilt the same layout byte for byte, so its
   stage rows equal these; its ``make signoff`` and release run are in the same record.
+- release 1.2, the ECO on release 1.1's final database, built from a clean checkout of commit
+  90e437f by ``make signoff``: *Release 1.2*. Its release 1.1 stages gave release 1.1's rows again
+  (+35.9 ps at the final stage). The ECO stage row is read by the layout's own extraction after the
+  route of the new cells, and its cells include the 550 spares.
