@@ -542,6 +542,41 @@ release-1-1-handoff: handoff-views
 epoch-signoff: $(EPOCH_FLOW)/final.gds cases
 	signoff run signoff/$(DESIGN)_epoch.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# RELEASE 1.3
+# Response ready from registers and REVISION 0x13, as a metal-only ECO on the final database of
+# release 1.2. The patches in eco/ready are applied after those of eco/epoch to a copy in build/ready/src.
+READY_DIR := $(BUILD)/ready
+READY_SRC := $(READY_DIR)/src
+READY_SYNTH := $(READY_DIR)/synth
+READY_FLOW := $(READY_DIR)/flow
+READY_PATCHES := $(EPOCH_PATCHES) $(wildcard eco/ready/*.patch)
+READY_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(READY_SRC)/design.json"))["files"]))')
+
+.PHONY: ready-src ready-synth
+
+ready-src: $(READY_SRC)/design.json
+
+$(READY_DIR)/src.sum: FORCE
+	$(call input_sum,$(READY_PATCHES) $(EPOCH_SOURCES))
+
+$(READY_SRC)/design.json: $(READY_DIR)/src.sum
+	rm -rf $(READY_SRC)
+	mkdir -p $(READY_SRC)
+	cp --parents $(EPOCH_SOURCES) $(READY_SRC)
+	for patch in $(READY_PATCHES); do patch -s -d $(READY_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -i -E 's#"(rtl|sim|tb|model)/#"$(READY_SRC)/\1/#' $(READY_SRC)/design.json
+	find $(READY_SRC) -name '*.f' | xargs sed -i -E -e 's#^(rtl|sim|tb|tests)/#$(READY_SRC)/\1/#' \
+		-e 's#build/checks/#$(READY_DIR)/checks/#'
+
+ready-synth: $(READY_SYNTH)/$(DESIGN).v
+
+$(READY_SYNTH)/synth.sum: $(READY_SRC)/design.json $(KIT_DIR)/kit.tcl FORCE
+	$(call input_sum,$(READY_RTL) $(SDC_FUNC) tools/synth.tcl $(KIT_DIR)/kit.tcl)
+
+$(READY_SYNTH)/$(DESIGN).v: $(READY_SYNTH)/synth.sum
+	@mkdir -p $(READY_DIR)/logs
+	$(call synth_command,$(READY_SYNTH),$(READY_RTL)) 2>&1 | tee $(READY_DIR)/logs/synth.log
+
 # SIGN-OFF
 # Every stage of release 1.1 to the GDS, the release 1.2 ECO on it, the own checks of the ECO and its
 # whole sign-off run. All of them run, and the target fails when any of them fails. release-1-1-signoff
