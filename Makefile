@@ -26,7 +26,7 @@ include tests/checks.mk
 
 .PHONY: all kit synth floorplan pdn global-place place clock route eco trim final gds handoff measure clock-report \
 	picture final-picture doc-picture power-sources cases hold-buffers power-breakdown wire-report offset-drop offset-window \
-	check-stack check-floorplan check-placed early ci ci-model ci-flow ci-signoff ci-epoch signoff release-1-1-signoff handoff-views release-1-1-handoff clean-flow FORCE
+	check-stack check-floorplan check-placed early ci ci-model ci-flow ci-signoff ci-epoch ci-ready signoff release-1-1-signoff release-1-2-signoff handoff-views release-1-1-handoff release-1-2-handoff clean-flow FORCE
 
 all: place picture power-sources
 
@@ -369,7 +369,11 @@ ci-epoch: epoch-src
 	cd $(EPOCH_SRC) && python3 model/test_model.py
 	signoff run signoff/$(DESIGN)_epoch.toml --only lock,design,bench -j $(THREADS)
 
-ci: ci-model ci-flow equiv early xcheck merge-test ci-signoff ci-epoch
+ci-ready: ready-src
+	cd $(READY_SRC) && python3 model/test_model.py
+	signoff run signoff/$(DESIGN)_ready.toml --only lock,design,bench -j $(THREADS)
+
+ci: ci-model ci-flow equiv early xcheck merge-test ci-signoff ci-epoch ci-ready
 
 # RELEASE 1.2 ECO
 # The reset epoch, the REVISION register and the spare cells, as an ECO on the final database of
@@ -532,9 +536,12 @@ epoch-checks: $(EPOCH_FLOW)/final.gds
 	for check in $(EPOCH_OWN_CHECKS); do $(MAKE) $$check || failed=1; done; \
 	exit $$failed
 
-# The hand-off views of the ECO layout, in build/epoch/handoff, with every read-back. release-1-1-handoff
-# makes those of the start database in build/handoff.
-handoff: $(EPOCH_FLOW)/final.gds
+# The hand-off views of the release 1.3 layout, in build/ready/handoff, with every read-back.
+# release-1-2-handoff and release-1-1-handoff make those of the earlier layouts.
+handoff: $(READY_FLOW)/final.gds
+	$(READY_MAKE) handoff-views HANDOFF_DIR=$(READY_DIR)/handoff
+
+release-1-2-handoff: $(EPOCH_FLOW)/final.gds
 	$(EPOCH_MAKE) handoff-views HANDOFF_DIR=$(EPOCH_DIR)/handoff
 
 release-1-1-handoff: handoff-views
@@ -577,14 +584,118 @@ $(READY_SYNTH)/$(DESIGN).v: $(READY_SYNTH)/synth.sum
 	@mkdir -p $(READY_DIR)/logs
 	$(call synth_command,$(READY_SYNTH),$(READY_RTL)) 2>&1 | tee $(READY_DIR)/logs/synth.log
 
+# The layout edit: the netlist edit on release 1.2's final database, the wires mended where pins
+# left them, the new links routed on M2 to M4 in a scratch session that holds every other wire, and
+# the links spliced into the DEF. Nothing else is redrawn.
+READY_SETTINGS := FLOW_DIR=$(READY_FLOW) READY_START=$(EPOCH_FLOW)/final.odb READY_START_SPEF=$(EPOCH_FLOW)/final.spef
+READY_LAYOUT = $(subst FLOW_DIR=$(FLOW_DIR),,$(call layout_command,$(1)))
+
+.PHONY: ready ready-gds
+
+ready: $(READY_FLOW)/final.odb
+
+$(READY_FLOW)/edit.sum: $(EPOCH_FLOW)/final.odb FORCE
+	$(call input_sum,$(LAYOUT_COMMON) $(EPOCH_FLOW)/final.def $(EPOCH_FLOW)/final.spef $(BLOCK_DIR)/ready.tcl)
+
+$(READY_FLOW)/ready_edit.def: $(READY_FLOW)/edit.sum
+	@mkdir -p $(READY_FLOW)/logs
+	FLOW_CORNERS="SS FF" $(READY_SETTINGS) $(call READY_LAYOUT,$(BLOCK_DIR)/ready.tcl) 2>&1 \
+		| tee $(READY_FLOW)/logs/ready.log
+
+$(READY_FLOW)/ready_mended.def: $(READY_FLOW)/ready_edit.def flow/wire_mend.py
+	python3 flow/wire_mend.py mend $< $(READY_FLOW)/reports/ready_pins.txt $@ $(READY_FLOW)/ready_taps.txt \
+		2>&1 | tee $(READY_FLOW)/logs/mend.log
+
+$(READY_FLOW)/ready_route.def: $(READY_FLOW)/ready_mended.def $(BLOCK_DIR)/ready_route.tcl
+	$(READY_SETTINGS) $(call READY_LAYOUT,$(BLOCK_DIR)/ready_route.tcl) 2>&1 | tee $(READY_FLOW)/logs/ready_route.log
+
+$(READY_FLOW)/ready.def: $(READY_FLOW)/ready_route.def flow/wire_mend.py
+	python3 flow/wire_mend.py splice $(READY_FLOW)/ready_mended.def $< $(READY_FLOW)/reports/ready_pins.txt $@ \
+		2>&1 | tee $(READY_FLOW)/logs/splice.log
+
+$(READY_FLOW)/final.odb: $(READY_FLOW)/ready.def $(BLOCK_DIR)/ready_final.tcl
+	FLOW_CORNERS="SS FF" $(READY_SETTINGS) $(call READY_LAYOUT,$(BLOCK_DIR)/ready_final.tcl) 2>&1 \
+		| tee $(READY_FLOW)/logs/final.log
+
+ready-gds: $(READY_FLOW)/final.gds
+
+$(READY_FLOW)/final.gds: $(READY_FLOW)/final.odb flow/stream_gds.py $(KIT_DIR)/kit.tcl
+	$(PYTHON) flow/stream_gds.py $(KIT_DIR) $(READY_FLOW)/final.def $@ $(DESIGN) 2>&1 | tee $(READY_FLOW)/logs/gds.log
+
+# The own checks of the release 1.3 layout, as those of release 1.2 on its copy and netlist.
+READY_CHECKS := $(READY_DIR)/checks
+READY_NETLIST := $(READY_FLOW)/final.v
+READY_MAKE = $(MAKE) -o $(READY_FLOW)/final.odb -o $(READY_FLOW)/final.gds FLOW_DIR=$(READY_FLOW) \
+	CHECK_DIR=$(READY_CHECKS) MEMORY_FILES=$(READY_SRC)/tb/sim_files.f \
+	MEMORY_OPTIONS="$(call random_start_options,lpm_epoch)" \
+	EQUIV_DESIGN=$(READY_SRC)/design.json EQUIV_HINTS=$(READY_SYNTH)/hints EQUIV_FINAL_DEPS=
+READY_OWN_CHECKS := ready-measure ready-xcheck ready-xcheck-netlist ready-scan-shift ready-equiv-final \
+	ready-memory-checks merge-test mask-list
+
+.PHONY: ready-measure ready-xcheck ready-xcheck-netlist ready-scan-shift ready-equiv-final ready-memory-checks \
+	mask-list ready-doc-picture ready-checks
+
+ready-xcheck: $(READY_SRC)/design.json
+	@mkdir -p $(READY_CHECKS)/xcheck
+	@failed=0; for epoch in 0 1; do \
+		timeout $(CHECK_TIMEOUT) $(call sim_command,$(READY_SRC)/tests/xcheck/rtl.f,tb_xcheck) +epoch=$$epoch \
+			> $(READY_CHECKS)/xcheck/rtl_epoch$$epoch.log 2>&1; \
+		grep -h 'ERROR\|passed' $(READY_CHECKS)/xcheck/rtl_epoch$$epoch.log; \
+		grep -Eq $(ALL_PASSED) $(READY_CHECKS)/xcheck/rtl_epoch$$epoch.log || failed=1; \
+	done; exit $$failed
+
+ready-xcheck-netlist: $(READY_SRC)/design.json $(EPOCH_THRESHOLD_CELLS)
+	@test -f $(READY_NETLIST) || { echo "no netlist $(READY_NETLIST)"; exit 1; }
+	@mkdir -p $(READY_CHECKS)/xcheck
+	python3 $(READY_SRC)/tests/xcheck/netlist_flops.py $(READY_NETLIST) $(READY_CHECKS)/xcheck/netlist_flops.svh
+	@failed=0; for epoch in 0 1; do \
+		timeout $(CHECK_TIMEOUT) $(call sim_command,$(READY_SRC)/tests/xcheck/netlist.f,tb_xcheck) +epoch=$$epoch \
+			$(NETLIST_OPTIONS) $(READY_NETLIST) > $(READY_CHECKS)/xcheck/netlist_epoch$$epoch.log 2>&1; \
+		grep -h 'ERROR\|passed' $(READY_CHECKS)/xcheck/netlist_epoch$$epoch.log; \
+		grep -Eq $(ALL_PASSED) $(READY_CHECKS)/xcheck/netlist_epoch$$epoch.log || failed=1; \
+	done; exit $$failed
+
+ready-measure: $(READY_FLOW)/final.gds
+	$(READY_MAKE) measure MEASURE_SCRIPTS="$(MEASURE_SCRIPTS) spare_distance"
+
+ready-scan-shift: $(THRESHOLD_CELLS)
+	$(READY_MAKE) scan-shift CHECK_NETLIST=$(READY_NETLIST) SCAN_REPORT=$(READY_FLOW)/reports/scan_chains.rpt
+
+ready-equiv-final: $(READY_SRC)/design.json
+	$(READY_MAKE) equiv-eco EQUIV_ECO_NETLIST=$(READY_SYNTH)/$(DESIGN).v
+
+ready-memory-checks: $(READY_SRC)/design.json
+	$(READY_MAKE) memory-checks
+
+# The mask list: layers of the release 1.3 GDS that differ from release 1.2's, on merged shapes. Any
+# layer outside V1 to M4 fails it.
+mask-list: $(READY_FLOW)/final.gds $(EPOCH_FLOW)/final.gds
+	$(PYTHON) flow/mask_list.py $(EPOCH_FLOW)/final.gds $(READY_FLOW)/final.gds \
+		--report $(READY_FLOW)/reports/mask_list.rpt --windows $(READY_FLOW)/reports/changed_places.txt
+
+ready-doc-picture: $(READY_FLOW)/final.gds
+	$(READY_MAKE) doc-picture FIGURE_JOINED=$(READY_FLOW)/reports/ready_joined.rpt
+
+ready-checks: $(READY_FLOW)/final.gds
+	failed=0; \
+	for check in $(READY_OWN_CHECKS); do $(MAKE) $$check || failed=1; done; \
+	exit $$failed
+
 # SIGN-OFF
-# Every stage of release 1.1 to the GDS, the release 1.2 ECO on it, the own checks of the ECO and its
-# whole sign-off run. All of them run, and the target fails when any of them fails. release-1-1-signoff
-# signs off the start database as release 1.1 was.
+# Every stage of release 1.1 to the GDS, the release 1.2 ECO on it, the release 1.3 ECO on that, the
+# own checks of the release 1.3 layout and its whole sign-off run. All of them run, and the target
+# fails when any of them fails. release-1-2-signoff and release-1-1-signoff sign off the earlier
+# layouts as they were released.
 OWN_CHECKS := measure xcheck xcheck-netlist scan-shift equiv-final memory-checks merge-test
 SIGNOFF_FLAGS :=
 
-signoff: $(EPOCH_FLOW)/final.gds cases
+signoff: $(READY_FLOW)/final.gds cases
+	failed=0; \
+	for check in $(READY_OWN_CHECKS); do $(MAKE) $$check || failed=1; done; \
+	signoff run signoff/$(DESIGN)_ready.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
+	exit $$failed
+
+release-1-2-signoff: $(EPOCH_FLOW)/final.gds cases
 	failed=0; \
 	for check in $(EPOCH_OWN_CHECKS); do $(MAKE) $$check || failed=1; done; \
 	signoff run signoff/$(DESIGN)_epoch.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \

@@ -209,7 +209,7 @@ proc count_report_entries {path marker} {
 # Violations that the detailed router left (when it wrote drc_file), antenna violations by the
 # technology's rules (ASAP7 has none, so none can be found), and the layout tool's own wiring
 # checks, if the tool options give any.
-proc check_routed_layout {stage drc_file} {
+proc check_routed_layout {stage drc_file {dead_end_nets {}}} {
     if {$drc_file ne ""} {
         set violations [count_report_entries $drc_file "violation type:"]
         puts "$stage: $violations violations left by the detailed router"
@@ -222,7 +222,7 @@ proc check_routed_layout {stage drc_file} {
     if {$antennas} {
         check_fault "$stage: $antennas antenna violations"
     }
-    tool_route_checks $stage
+    tool_route_checks $stage $dead_end_nets
 }
 
 # FILL

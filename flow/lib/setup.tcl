@@ -33,7 +33,10 @@ if {[llength $corners] > 1} {
 # Options and checks that only the team's layout tool has are kept with its commands, in the file
 # that FLOW_TOOL_OPTIONS names. Without it every list and check is empty.
 array set tool_options {clock_tree {}}
-proc tool_route_checks {stage} {}
+proc tool_route_checks {stage {dead_end_nets {}}} {}
+proc tool_drc_check {file box} {
+    error "the layout tool gives no design-rule check of a routed box"
+}
 if {[info exists ::env(FLOW_TOOL_OPTIONS)]} {
     source $::env(FLOW_TOOL_OPTIONS)
 }
