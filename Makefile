@@ -212,6 +212,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 # OpenROAD's image takes eight highlight groups, fewer than the eleven units, so KLayout draws it.
 doc-picture: $(FLOW_DIR)/final.odb flow/layout_figure.tcl flow/layout_figure.py signoff/$(DESIGN).toml
 	FLOW_KIT_DIR=$(KIT_DIR) FIGURE_DEF=$(FLOW_DIR)/final.def FIGURE_DATA=$(FLOW_DIR)/layout_figure.txt \
+		$(if $(FIGURE_JOINED),FIGURE_JOINED=$(FIGURE_JOINED)) \
 		openroad -exit flow/layout_figure.tcl > $(LOG_DIR)/doc_picture.log 2>&1
 	$(PYTHON) flow/layout_figure.py $(FLOW_DIR)/layout_figure.txt signoff/$(DESIGN).toml \
 		doc/figures/layout.png 640 >> $(LOG_DIR)/doc_picture.log 2>&1
@@ -672,6 +673,27 @@ ready-memory-checks: $(READY_SRC)/design.json
 mask-list: $(READY_FLOW)/final.gds $(EPOCH_FLOW)/final.gds
 	$(PYTHON) flow/mask_list.py $(EPOCH_FLOW)/final.gds $(READY_FLOW)/final.gds \
 		--report $(READY_FLOW)/reports/mask_list.rpt --windows $(READY_FLOW)/reports/changed_places.txt
+
+# DRC COVERAGE OF THE CHANGE
+# The sign-off drc check draws a weighted sample of windows. After the main run, make drc-seeds runs it
+# alone with the seeds of DRC_SEEDS, and make drc-coverage lists every window that a changed shape
+# touches, with the run that drew it, and fails on a window that no run drew.
+DRC_SEEDS ?= 1 2 3 4
+DRC_MAIN := $(BUILD)/signoff/$(DESIGN)-ready
+
+.PHONY: drc-seeds drc-coverage
+
+drc-seeds: $(READY_FLOW)/final.gds
+	failed=0; for seed in $(DRC_SEEDS); do \
+		signoff run signoff/$(DESIGN)_ready.toml --only drc --seed $$seed -j $(THREADS) \
+			--out $(READY_DIR)/drc_seed$$seed > $(READY_DIR)/drc_seed$$seed.log 2>&1 || failed=1; \
+		tail -1 $(READY_DIR)/drc_seed$$seed.log; \
+	done; exit $$failed
+
+drc-coverage:
+	$(PYTHON) flow/drc_windows.py $(READY_FLOW)/reports/changed_places.txt $(DRC_MAIN) \
+		$(foreach seed,$(DRC_SEEDS),$(READY_DIR)/drc_seed$(seed)) --gds $(READY_FLOW)/final.gds \
+		| tee $(READY_FLOW)/reports/drc_coverage.rpt
 
 ready-doc-picture: $(READY_FLOW)/final.gds
 	$(READY_MAKE) doc-picture FIGURE_JOINED=$(READY_FLOW)/reports/ready_joined.rpt

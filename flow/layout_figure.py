@@ -24,6 +24,7 @@ UNITS = [
     ("other", "clock tree, other", 0xC7C7C7),
 ]
 MACRO_COLOR = 0x4D4D4D
+JOINED_COLOR = 0xFF00FF
 INK = 0x000000
 PAPER = 0xFFFFFF
 
@@ -33,6 +34,7 @@ def read_boxes(path):
     macros = []
     cells = {}
     stages = {}
+    spares = []
     with open(path) as boxes:
         for line in boxes:
             words = line.split()
@@ -41,12 +43,14 @@ def read_boxes(path):
                 die = box
             elif words[0] == "macro":
                 macros.append((box, words[5]))
+            elif words[0] == "spare":
+                spares.append((box, words[6] == "joined"))
             else:
                 unit = "other" if words[5] == "clock" else words[5]
                 cells.setdefault(unit, []).append(box)
                 if len(words) > 6:
                     stages[words[6]] = stages.get(words[6], db.DBox()) + box
-    return die, macros, cells, stages
+    return die, macros, cells, stages, spares
 
 
 def macro_label(name):
@@ -68,6 +72,12 @@ def frame(box, width):
     return outline
 
 
+def ring(box, width):
+    outline = db.DPolygon.ellipse(box, 48)
+    outline.insert_hole(list(db.DPolygon.ellipse(box.enlarged(-width, -width), 48).each_point_hull()))
+    return outline
+
+
 def add_png_text(path, key, text):
     with open(path, "rb") as png:
         data = png.read()
@@ -81,7 +91,7 @@ def add_png_text(path, key, text):
 
 def main():
     boxes_path, signoff_path, png_path, width = sys.argv[1:5]
-    die, macros, cells, stages = read_boxes(boxes_path)
+    die, macros, cells, stages, spares = read_boxes(boxes_path)
     with open(signoff_path, "rb") as signoff:
         sources = tomllib.load(signoff)["power"]["sources"]
 
@@ -120,6 +130,21 @@ def main():
     for box in stages.values():
         column_shapes.insert(frame(box.enlarged(1.6, 1.6), 0.9))
 
+    # Spare clusters
+    # A cluster is only about 2 um across, so it is marked by a ring of at least 5.2 um around its
+    # cells. The ring is black with a white edge, so that it reads on every unit colour.
+    spare_edge = layer(PAPER)
+    spare_shapes = layer(INK)
+    joined_shapes = layer(JOINED_COLOR, INK)
+    for box, joined in spares:
+        side = max(5.2, box.width() + 2.0, box.height() + 2.0)
+        marker = db.DBox(box.center(), box.center()).enlarged(side / 2, side / 2)
+        spare_edge.insert(ring(marker.enlarged(0.6, 0.6), 0.6))
+        if joined:
+            joined_shapes.insert(db.DPolygon.ellipse(marker, 48))
+        else:
+            spare_shapes.insert(ring(marker, 1.0))
+
     # Feed points on the M7 straps
     vdd = layer(INK, PAPER)
     vss = layer(PAPER, INK)
@@ -133,18 +158,28 @@ def main():
     left = die.right + 6.0
     legend_text = layer(INK)
     entries = [(layer(color, INK), name) for _, name, color in UNITS]
-    entries += [(macro_shapes, "memory"), (column_shapes, "pass-through stages"), (vdd, "VDD feed"),
-                (vss, "VSS feed")]
+    entries += [(macro_shapes, "memory"), (column_shapes, "pass-through stages")]
+    if spares:
+        entries.append((spare_shapes, "spare cluster"))
+    if any(joined for _, joined in spares):
+        entries.append((joined_shapes, "spare cluster, joined\nin release 1.3"))
+    entries += [(vdd, "VDD feed"), (vss, "VSS feed")]
     y = die.top - 4.0
     for shapes, name in entries:
         if shapes is vdd or shapes is vss:
             shapes.insert(diamond(left + 2.6, y + 2.6, 2.6))
         elif shapes is column_shapes:
             shapes.insert(frame(db.DBox(left, y, left + 5.2, y + 5.2), 0.9))
+        elif shapes is spare_shapes:
+            shapes.insert(ring(db.DBox(left, y, left + 5.2, y + 5.2), 1.0))
+        elif shapes is joined_shapes:
+            shapes.insert(db.DPolygon.ellipse(db.DBox(left, y, left + 5.2, y + 5.2), 48))
         else:
             shapes.insert(db.DBox(left, y, left + 5.2, y + 5.2))
-        legend_text.insert(db.DText(name, db.DTrans(db.DVector(left + 7.0, y + 0.4)), text_size, -1))
-        y -= row
+        # A name too long for the legend's width goes on as many rows as it has lines.
+        for line in name.split("\n"):
+            legend_text.insert(db.DText(line, db.DTrans(db.DVector(left + 7.0, y + 0.4)), text_size, -1))
+            y -= row
     legend_dots = layer(PAPER)
     for text in legend_text.each():
         legend_dots.insert(db.DBox(text.dtext.position(), text.dtext.position()).enlarged(0.6, 0.6))

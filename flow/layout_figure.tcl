@@ -1,6 +1,7 @@
 # Writes the boxes of the README's layout figure from a routed DEF: openroad -exit
 # flow/layout_figure.tcl, with FLOW_KIT_DIR, FIGURE_DEF and FIGURE_DATA set. flow/layout_figure.py
-# draws them.
+# draws them. FIGURE_JOINED, when set, names a file that lists the spare cells an ECO joins, one
+# instance name a line.
 source $::env(FLOW_KIT_DIR)/kit.tcl
 read_lef $kit_tech_lef
 foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
@@ -9,6 +10,35 @@ foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
 read_def $::env(FIGURE_DEF)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+
+# JOINED SPARES
+# The list is read before the units are worked out, so that a wrong name stops the run at once.
+set joined {}
+if {[info exists ::env(FIGURE_JOINED)]} {
+    set joined_path $::env(FIGURE_JOINED)
+    if {![file isfile $joined_path] || ![file readable $joined_path]} {
+        error "layout figure: cannot read the list of joined spares $joined_path"
+    }
+    set channel [open $joined_path]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach line $lines {
+        set name [string trim [lindex [split $line #] 0]]
+        if {$name eq ""} {
+            continue
+        }
+        if {![regexp {^spare_r\d+_c\d+_[a-z0-9]+$} $name]} {
+            error "layout figure: $joined_path names $name, which is not a spare cell name"
+        }
+        if {[$block findInst $name] eq "NULL"} {
+            error "layout figure: $joined_path names $name, which $::env(FIGURE_DEF) does not hold"
+        }
+        dict set joined $name 1
+    }
+    if {![dict size $joined]} {
+        error "layout figure: $joined_path names no spare cell"
+    }
+}
 
 proc box_microns {box} {
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
@@ -140,7 +170,39 @@ foreach inst $cells {
     regexp {^u_passthru\.stage_(one|two)_} [string map {\\ ""} [$inst getName]] -> stage
     puts $channel "cell [box_microns [$inst getBBox]] $cell_unit $stage"
 }
+
+# SPARE CLUSTERS
+# One box a cluster, around its cells, marked joined when the list names any of them.
+set clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(r\d+_c\d+)_[a-z0-9]+$} [$inst getName] -> cluster]} {
+        dict lappend clusters $cluster $inst
+    }
+}
+set joined_clusters 0
+dict for {cluster members} $clusters {
+    set xs {}
+    set ys {}
+    set state open
+    foreach inst $members {
+        set box [$inst getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+        if {[dict exists $joined [$inst getName]]} {
+            set state joined
+        }
+    }
+    if {$state eq "joined"} {
+        incr joined_clusters
+    }
+    set bounds [lmap value [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                                [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] {
+        format %.3f [expr {double($value) / $units}]
+    }]
+    puts $channel "spare $bounds $cluster $state"
+}
 close $channel
 dict for {cell_unit count} $counts {
     puts "layout figure: $count cells in $cell_unit"
 }
+puts "layout figure: [dict size $clusters] spare clusters, $joined_clusters of them joined"

@@ -141,26 +141,34 @@ built = "build/cases/*.hex"
 
 # The own checks each fail once on a damaged input: the four-state check on a patched copy whose
 # result valid register has lost its reset, the scan shift on the ECO's routed netlist with two scan
-# inputs swapped, and the equivalence check on it with one AND gate made an OR.
+# inputs swapped, the equivalence check on it with one AND gate made an OR, and the mask list on a
+# GDS with an M1 rectangle added and an M5 shape removed.
 [[fault]]
 name = "xcheck_lost_reset"
 build = "sed -i \"/^      out_valid <= 1'b0;$/d\" rtl/lpm_result_merge.sv"
-command = "make epoch-xcheck"
+command = "make ready-xcheck"
 says = "res_valid unknown"
 
 [[fault]]
 name = "scan_swapped_inputs"
-build = "python3 tests/scan/break_chain.py swap build/epoch/flow/final.v build/epoch/flow/final_swapped.v && mv build/epoch/flow/final_swapped.v build/epoch/flow/final.v"
-command = "make epoch-scan-shift"
+build = "python3 tests/scan/break_chain.py swap build/ready/flow/final.v build/ready/flow/final_swapped.v && mv build/ready/flow/final_swapped.v build/ready/flow/final.v"
+command = "make ready-scan-shift"
 says = "FAIL"
-needs = ["build/epoch/flow/final.v", "build/epoch/flow/reports/scan_chains.rpt"]
+needs = ["build/ready/flow/final.v", "build/ready/flow/reports/scan_chains.rpt"]
 
 [[fault]]
 name = "equiv_and_to_or"
-build = "sed -E -i '0,/AND2x2_ASAP7_75t_(R|L|SL) /s//OR2x2_ASAP7_75t_\\1 /' build/epoch/flow/final.v"
-command = "make epoch-equiv-final"
-says = "is not proved equal to build/epoch/synth/housefly_lpm.v"
-needs = ["build/epoch/flow/final.v", "build/epoch/synth/hints/hints.lec", "build/ready/src/design.json"]
+build = "sed -E -i '0,/AND2x2_ASAP7_75t_(R|L|SL) /s//OR2x2_ASAP7_75t_\\1 /' build/ready/flow/final.v"
+command = "make ready-equiv-final"
+says = "is not proved equal to build/ready/synth/housefly_lpm.v"
+needs = ["build/ready/flow/final.v", "build/ready/synth/hints/hints.lec", "build/ready/src/design.json"]
+
+[[fault]]
+name = "mask_list_m1_m5"
+build = "python3 tests/masks/damage_gds.py build/ready/flow/final.gds build/ready/flow/final.gds"
+command = "make -o build/ready/flow/final.gds -o build/epoch/flow/final.gds mask-list"
+says = "layers outside the allowed list differ: M1 M5"
+needs = ["build/ready/flow/final.gds", "build/epoch/flow/final.gds"]
 
 # RELEASE 1.3 TARGETS
 # A metal-only change: no cell is added, removed, moved or resized, filler cells included, and the

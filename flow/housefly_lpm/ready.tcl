@@ -32,6 +32,7 @@ set cleared {}
 set lost {}
 set gained {}
 set joined {}
+set used_ties {}
 
 proc clear_dont_touch {object kind} {
     if {[$object isDoNotTouch]} {
@@ -305,6 +306,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
     dict for {pin value} $ties {
         lassign [nearest_spare [expr {$value ? "tiehi" : "tielo"}] [pin_point [$gate_cell findITerm $pin]]] tie gap
         set net [output_net $tie]
+        dict set used_ties [$tie getName] 1
         disconnect_pin $gate_cell $pin
         connect_pin $gate_cell $pin $net [format "tie %s %.2f um" [$tie getName] [microns $gap]]
     }
@@ -341,7 +343,10 @@ set channel [open $report_dir/ready_edits.rpt w]
 puts $channel [join $edits \n]
 close $channel
 set channel [open $report_dir/ready_joined.rpt w]
+puts $channel "# spare gates joined"
 puts $channel [join [lsort [dict keys $joined]] \n]
+puts $channel "# spare ties whose nets gained a load"
+puts $channel [join [lsort [dict keys $used_ties]] \n]
 close $channel
 set channel [open $report_dir/ready_dont_touch.rpt w]
 foreach entry $start_dont_touch {
@@ -387,7 +392,8 @@ dict for {net entries} $gained {
 }
 close $channel
 puts "ready: [llength $edits] pin edits on [llength [lsort -unique [concat [dict keys $lost] [dict keys $gained]]]] nets,\
-    [dict size $joined] spares joined, dont_touch cleared on [llength $cleared] objects"
+    [dict size $joined] spare gates joined, [dict size $used_ties] spare ties given loads,\
+    dont_touch cleared on [llength $cleared] objects"
 
 write_db $flow_dir/ready_edit.odb
 write_def $flow_dir/ready_edit.def
