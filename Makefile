@@ -681,7 +681,7 @@ mask-list: $(READY_FLOW)/final.gds $(EPOCH_FLOW)/final.gds
 DRC_SEEDS ?= 1 2 3 4
 DRC_MAIN := $(BUILD)/signoff/$(DESIGN)-ready
 
-.PHONY: drc-seeds drc-coverage
+.PHONY: drc-seeds drc-coverage ready-arcs
 
 drc-seeds: $(READY_FLOW)/final.gds
 	failed=0; for seed in $(DRC_SEEDS); do \
@@ -694,6 +694,16 @@ drc-coverage:
 	$(PYTHON) flow/drc_windows.py $(READY_FLOW)/reports/changed_places.txt $(DRC_MAIN) \
 		$(foreach seed,$(DRC_SEEDS),$(READY_DIR)/drc_seed$(seed)) --gds $(READY_FLOW)/final.gds \
 		| tee $(READY_FLOW)/reports/drc_coverage.rpt
+
+# The chN_rsp_ready output arcs on the main sign-off run's layout and parasitics, setup at SS and hold
+# at FF, by the open timer with the functional constraints.
+ready-arcs:
+	@for corner in SS FF; do \
+		SIGNOFF_DIR=$(DRC_MAIN) ARC_CORNER=$$corner FLOW_KIT_DIR=$(KIT_DIR) FLOW_SDC="$(SDC_FUNC)" \
+			PORT_ARCS="ch0_rsp_ready ch1_rsp_ready ch2_rsp_ready ch3_rsp_ready" \
+			openroad -exit flow/port_arcs.tcl > $(READY_DIR)/arcs_$$corner.log 2>&1 || exit 1; \
+		grep "^ARC" $(READY_DIR)/arcs_$$corner.log; \
+	done | tee $(READY_FLOW)/reports/ready_arcs.rpt
 
 ready-doc-picture: $(READY_FLOW)/final.gds
 	$(READY_MAKE) doc-picture FIGURE_JOINED=$(READY_FLOW)/reports/ready_joined.rpt
