@@ -32,7 +32,7 @@ port                   dir    width   edge     description
 ``chN_req_tag``        out    16      N/S      ``{6'b0, epoch, engine, context}`` (release 1.1:
                                                 ``{7'b0, engine, context}``)
 ``chN_rsp_valid``      in     1       N/S      node response offered
-``chN_rsp_ready``      out    1       N/S      response taken when both are high (registered)
+``chN_rsp_ready``      out    1       N/S      response taken when both are high (from registers)
 ``chN_rsp_data``       in     512     N/S      node
 ``chN_rsp_tag``        in     16      N/S      tag of the request. Bits [9:0] are read, bits
                                                 [15:10] ignored (release 1.1: bits [8:0] read)
@@ -67,7 +67,7 @@ address             name                   access  reset           description
 0x0002              ``DEFAULT_V4``         RW      0               bits [27:0]: IPv4 result without a match
 0x0003              ``DEFAULT_V6``         RW      0               bits [27:0]: IPv6 result without a match,
                                                                    also for addresses outside 2000::/3
-0x0004              ``REVISION``           RO      0x12            bits [7:0]: release, major and minor
+0x0004              ``REVISION``           RO      0x13            bits [7:0]: release, major and minor
                                                                    number a nibble each
 0x0010              ``LOOKUPS``            RO      0               lookups accepted
 0x0011              ``RESULTS``            RO      0               results sent
@@ -80,7 +80,7 @@ address             name                   access  reset           description
 
 Unused bits of a register read as zero. Counters are 32 bits, wrap, are cleared only by the ``clk_core`` reset and are not cleared on read. A root entry reads back bits [31:0] as written.
 
-``REVISION`` reads 0x12 in release 1.2, whatever reset came before. Releases 1.0 and 1.1 have no ``REVISION`` register and read zero at 0x0004, as at any unlisted address.
+``REVISION`` reads 0x13 in release 1.3 and 0x12 in release 1.2, whatever reset came before. Releases 1.0 and 1.1 have no ``REVISION`` register and read zero at 0x0004, as at any unlisted address.
 
 Where requests meet
 ===================
@@ -139,7 +139,7 @@ The bound on ``chN_rsp_ready`` in the drain window follows from the crossbar and
 
 * No context is waiting in the window, so no step runs and every engine takes a response in every cycle.
 * Each engine grants the channels whose skid heads carry its number in round-robin order, so a head is taken at the latest in its fourth cycle at the head of its skid.
-* ``chN_rsp_ready`` is registered. It is low from the cycle after the second skid entry fills, which is no earlier than the cycle in which the head arrived, up to the cycle in which that head is taken.
+* ``chN_rsp_ready`` is low while the second skid entry holds a current response, from the cycle after that entry fills, which is no earlier than the cycle after the head arrived, up to the cycle in which that head is taken. A response of the other epoch never holds it low (release 1.2: for one cycle when it landed in the second entry).
 
 Integration notes
 =================

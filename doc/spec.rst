@@ -6,7 +6,7 @@ Housefly-LPM is the longest-prefix-match walker of one forwarding slice of a cor
 
 The block is closed on ASAP7 with a seven-layer metal stack (signals on M2 to M7) at 1.1 GHz on ``clk_core``. Port names, registers and what is seen at the ports are listed in :doc:`interface`. This document gives the function, the formats, the pipeline, the clocks and resets, and the floorplan.
 
-This document describes release 1.2. Release 1.2 is an ECO on the layout of release 1.1 (commit 52a3db8) that adds a reset epoch to the node tags, a ``REVISION`` register and spare cells. The pins, the outline, the port budgets and every latency stay as in release 1.1. Where release 1.1 behaves differently, the text says so, and release 1.1 builds from its own commit.
+This document describes release 1.3. Release 1.2 is an ECO on the layout of release 1.1 (commit 52a3db8) that adds a reset epoch to the node tags, a ``REVISION`` register and spare cells. Release 1.3 is a metal-only ECO on the layout of release 1.2 (commit 25e3d49): ``chN_rsp_ready`` no longer falls for a response of the other epoch, and ``REVISION`` reads 0x13. The pins, the outline, the port budgets and every latency stay as in release 1.1. Where an earlier release behaves differently, the text says so, and each release builds from its own commit.
 
 .. contents::
    :local:
@@ -194,7 +194,7 @@ The epoch marks each node request with the ``clk_core`` reset interval in which 
 
 The epoch toggles in the first cycle in which stage 3 of the core reset synchronizer is asserted, and only when the sent flag is set. The toggle clears the sent flag. The request ports closed a cycle earlier, with stage 2, so every request that left before the reset carries the old epoch and none leaves with it afterwards. A reset with no request transfer since the last toggle leaves the epoch alone. Two resets with no request between them, such as a second reset inside the drain window, therefore leave the epoch where the first one put it.
 
-The crossbar compares ``chN_rsp_tag[9]`` with the epoch as a response is taken. A response of the other epoch is taken like any other (``chN_rsp_ready`` is unchanged), but its skid entry is written with the valid bit clear. It is counted in ``DROPPED`` from the cycle in which it is taken, whatever its engine and context fields, and no engine sees it. The engine requests, the grant and the engine registers work as in release 1.1.
+The crossbar compares ``chN_rsp_tag[9]`` with the epoch as a response is taken. A response of the other epoch is taken like any other, but its skid entry is written with the valid bit clear, so it never holds ``chN_rsp_ready`` low. In release 1.2 such a response that landed in the skid's second entry held ``chN_rsp_ready`` low for one cycle, as a current one does. It is counted in ``DROPPED`` from the cycle in which it is taken, whatever its engine and context fields, and no engine sees it. The engine requests, the grant and the engine registers work as in release 1.1.
 
 A response carries the epoch of its request, so it is dropped after an odd number of toggles and passes the epoch check after an even number. A response from before the last reset that followed a request transfer is thus dropped whenever it comes. Only a response owed across two such resets can reach a context again, and the integration notes in :doc:`interface` give the rule that the fabric keeps for it.
 
@@ -282,7 +282,9 @@ cycle    where                       work
 
 A response at the pins in cycle 0 gives its request at the pins in cycle 7, inside the limit of eight. The 120-bit ones-counts are split so that the counts that depend only on the node (8-bit group counts and their prefix sums) take cycles 2 and 3 while the key arrives from memory, and only a prefix-sum select and one masked 8-bit group are left for cycle 4.
 
-Every data and valid input goes straight into a register, and every output comes straight from one. ``lkp_ready`` and ``chN_rsp_ready`` are registered, so the inputs behind them have two-entry skids. ``res_ready`` and ``chN_req_ready`` pop the output register and its skid in the same cycle, with that logic placed under the pins.
+Every data and valid input goes straight into a register, and every output except ``chN_rsp_ready`` comes straight from one. ``lkp_ready`` is registered, so the input behind it has a two-entry skid. ``res_ready`` and ``chN_req_ready`` pop the output register and its skid in the same cycle, with that logic placed under the pins.
+
+``chN_rsp_ready`` also has a two-entry skid behind it. From release 1.3 it comes from two registers through gates: it is high when the port-open register is set and the skid's second entry holds no current response. The port-open register is the port reset delayed by one cycle, so ``chN_rsp_ready`` is low in the cycle after one with the port reset asserted, and while the second entry holds a current response. The long path from ``chN_rsp_valid`` ends at the second entry's valid register as before. In releases 1.0 to 1.2 ``chN_rsp_ready`` came straight from a register.
 
 The pass-through bus (512 data and 24 control bits) takes exactly two ``clk_core`` cycles from ``pt_in`` to ``pt_out``.
 
@@ -383,4 +385,6 @@ Spare cells make up about 1% of the placed instances. They stand in clusters on 
 
 Spare flops are on no scan chain. The scan check leaves out exactly the flops that are named as spares and have their clock pin tied, and it still fails on any other flop outside the chains. The epoch and sent flag flops are scan flops and join the chain of their clock leaf.
 
-Each bit of ``REVISION`` is driven by one cell of a tie-high and tie-low pair. The eight pairs are placed together beside the control registers and kept through synthesis and repair, so that a metal change alone sets a new revision.
+Each bit of ``REVISION`` is driven by one cell of a tie-high and tie-low pair. The eight pairs are placed together beside the control registers and kept through synthesis and repair, so that a metal change alone sets a new revision. Release 1.3 moved bit 0 to its tie-high in this way.
+
+Release 1.3 joins spare gates of four clusters, one cluster for each channel (an inverter and a NAND gate in each), and gives loads to the tie cells of the same four clusters. The ready registers of release 1.2 keep their places and names and became the port-open registers, with their skid inputs tied in metal. The logic that fed those inputs, and the inverter inputs that the edit moved, stay in place with nothing to drive. No spare flop joins, so every register keeps a spare flop within 25 um.
