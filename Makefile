@@ -662,7 +662,7 @@ ready-measure: $(READY_FLOW)/final.gds
 ready-scan-shift: $(THRESHOLD_CELLS)
 	$(READY_MAKE) scan-shift CHECK_NETLIST=$(READY_NETLIST) SCAN_REPORT=$(READY_FLOW)/reports/scan_chains.rpt
 
-ready-equiv-final: $(READY_SRC)/design.json
+ready-equiv-final: $(READY_SRC)/design.json $(READY_SYNTH)/$(DESIGN).v
 	$(READY_MAKE) equiv-eco EQUIV_ECO_NETLIST=$(READY_SYNTH)/$(DESIGN).v
 
 ready-memory-checks: $(READY_SRC)/design.json
@@ -721,7 +721,7 @@ ready-checks: $(READY_FLOW)/final.gds
 OWN_CHECKS := measure xcheck xcheck-netlist scan-shift equiv-final memory-checks merge-test
 SIGNOFF_FLAGS :=
 
-signoff: $(READY_FLOW)/final.gds cases
+signoff: $(READY_FLOW)/final.gds $(READY_SYNTH)/$(DESIGN).v cases
 	failed=0; \
 	for check in $(READY_OWN_CHECKS); do $(MAKE) $$check || failed=1; done; \
 	signoff run signoff/$(DESIGN)_ready.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed=1; \
