@@ -645,7 +645,12 @@ ready-xcheck: $(READY_SRC)/design.json
 		grep -Eq $(ALL_PASSED) $(READY_CHECKS)/xcheck/rtl_epoch$$epoch.log || failed=1; \
 	done; exit $$failed
 
-ready-xcheck-netlist: $(READY_SRC)/design.json $(EPOCH_THRESHOLD_CELLS)
+READY_THRESHOLD_CELLS := $(READY_CHECKS)/cells/threshold_cells.v
+
+$(READY_THRESHOLD_CELLS): tests/netlist/threshold_cells.py $(CELL_MODELS)
+	python3 tests/netlist/threshold_cells.py $@ $(CELL_MODELS)
+
+ready-xcheck-netlist: $(READY_SRC)/design.json $(READY_THRESHOLD_CELLS)
 	@test -f $(READY_NETLIST) || { echo "no netlist $(READY_NETLIST)"; exit 1; }
 	@mkdir -p $(READY_CHECKS)/xcheck
 	python3 $(READY_SRC)/tests/xcheck/netlist_flops.py $(READY_NETLIST) $(READY_CHECKS)/xcheck/netlist_flops.svh
