@@ -537,13 +537,6 @@ epoch-checks: $(EPOCH_FLOW)/final.gds
 	for check in $(EPOCH_OWN_CHECKS); do $(MAKE) $$check || failed=1; done; \
 	exit $$failed
 
-# The hand-off views of the release 1.3 layout, in build/ready/handoff, with every read-back.
-# release-1-2-handoff and release-1-1-handoff make those of the earlier layouts.
-handoff: $(READY_FLOW)/final.gds
-	$(READY_MAKE) handoff-views HANDOFF_DIR=$(READY_DIR)/handoff
-
-release-1-2-handoff: $(EPOCH_FLOW)/final.gds
-	$(EPOCH_MAKE) handoff-views HANDOFF_DIR=$(EPOCH_DIR)/handoff
 
 release-1-1-handoff: handoff-views
 
@@ -717,6 +710,14 @@ ready-checks: $(READY_FLOW)/final.gds
 	failed=0; \
 	for check in $(READY_OWN_CHECKS); do $(MAKE) $$check || failed=1; done; \
 	exit $$failed
+
+# The hand-off views of the release 1.3 layout, in build/ready/handoff, with every read-back.
+# release-1-2-handoff and release-1-1-handoff make those of the earlier layouts.
+handoff: $(READY_FLOW)/final.gds
+	$(READY_MAKE) handoff-views HANDOFF_DIR=$(READY_DIR)/handoff
+
+release-1-2-handoff: $(EPOCH_FLOW)/final.gds
+	$(EPOCH_MAKE) handoff-views HANDOFF_DIR=$(EPOCH_DIR)/handoff
 
 # SIGN-OFF
 # Every stage of release 1.1 to the GDS, the release 1.2 ECO on it, the release 1.3 ECO on that, the
