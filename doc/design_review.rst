@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading alone, in three parts: ordinary operation, limits with errors and mode changes, and budgets. Each row gives the failing case that the review worked through, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are testbench runs (``+test=NAME``) unless stated. R15 and R16 were worked through the frozen RTL. R17 to R21 came from a later review of the memory clock gates, the power grid and the outline, and R22 to R26 from a review of the plan for release 1.1. R27 to R31 came from a review of the plan for release 1.2, worked through against the released RTL, testbench and scripts. Their runs belong to the release 1.2 ECO, and their results come from ``make signoff`` on a clean checkout of commit 90e437f (record *Release 1.2*).
+The plan was reviewed against the requirements before design work, by reading alone, in three parts: ordinary operation, limits with errors and mode changes, and budgets. Each row gives the failing case that the review worked through, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are testbench runs (``+test=NAME``) unless stated. R15 and R16 were worked through the frozen RTL. R17 to R21 came from a later review of the memory clock gates, the power grid and the outline, and R22 to R26 from a review of the plan for release 1.1. R27 to R31 came from a review of the plan for release 1.2, worked through against the released RTL, testbench and scripts. Their runs belong to the release 1.2 ECO, and their results come from ``make signoff`` on a clean checkout of commit 90e437f (record *Release 1.2*). R32 to R36 came from a review of the plan for release 1.3, the metal-only ECO, worked through against the release 1.2 layout scripts and records and the sign-off command's notes. Their results come from ``make signoff`` on a clean checkout of commit b9014b8 (record *Release 1.3*).
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +168,29 @@ The plan was reviewed against the requirements before design work, by reading al
      - low
      - The epoch and the sent flag are deposited at 0 in one run and at 1 in another once stage 3 is known, every other register staying at X. After the drain window one lookup runs with a response that returns the requested tag, and ``chN_req_tag[9]``, ``chN_rsp_ready`` and every other control output must be known.
      - the four-state runs on the patched RTL and on the release 1.2 routed netlist with the epoch at 0 and at 1 (``make epoch-xcheck`` and ``make epoch-xcheck-netlist``, 24 passed in each)
+   * - R32
+     - A new V1 via on a tie or spare gate pin is filed under M1 by the [frozen] layer comparison, so an M1 entry in the keep list fails every planned edit, and a via whose M1 enclosure stands out of a horizontal pin bar really changes the M1 mask.
+     - high
+     - [frozen] layers keeps V4, M5, V5, M6, V6 and M7. A new V1 via lands only where its M1 enclosure lies inside the pin shape, and the comparison of the GDS with release 1.2's on merged shapes shows M1 unchanged.
+     - the [frozen] figures of the release 1.3 sign-off run, the splice check (33 new V1 vias, each inside its pin, after pin bars lower than the enclosure were blocked) and ``make mask-list`` (V1, M2, V2, M3, V3 and M4 differ, M1 does not)
+   * - R33
+     - The spare grid's top row lies 13.8 um below the core's top edge, so a spare flop used as the port-open register leaves a register in the top row about 27.8 um from the nearest unused spare flop.
+     - medium
+     - No spare flop joins. The four ready registers become the port-open registers once their skid inputs are tied in metal.
+     - the ECO's edit list (no flop among the eight spares joined) and ``make ready-measure`` (spare-flop distance 18.09 um)
+   * - R34
+     - A clk_core leaf that gains a sink is routed again on M5 to M7, or moves to thin layers and shifts the arrival at every sink of the leaf, where hold at FF has +6.5 ps. Scan enable and the port reset are alike where their wires reach M5.
+     - high
+     - As R33: no spare flop joins, and no clock, scan enable or scan link net is touched.
+     - the clock_tree item of [frozen] in the release 1.3 sign-off run, and the clk_core mean arrival of ``make ready-measure`` (-1.3, +0.8 and +2.3 ps from release 1.0)
+   * - R35
+     - The sampled DRC draws about 83 of 414 windows, weighted towards busy ones, and the new geometry lies in perhaps 6 to 12 windows near the edges and in the sparse north-west corner.
+     - medium
+     - After the main run the drc check runs alone with other seeds until every window that a changed shape touches has been drawn, and a window never drawn is listed as unchecked.
+     - the seeded drc runs and ``make drc-coverage`` of the release 1.3 record, and the router's own check of the 29 windows around the new wires
+   * - R36
+     - Release 1.2 held the spares, the revision ties and the spare clusters' tie nets dont_touch, and the plan cleared it on the spares joined only, so neither the tie swap nor the rewiring of tied inputs could be made.
+     - medium
+     - The ECO clears dont_touch on exactly the cells and nets that it edits, lists them, and sets it again on the rest.
+     - the ECO's dont_touch report (20 objects cleared, 3,547 set again) and the equivalence run of the release 1.3 layout
+

@@ -68,6 +68,35 @@ check passing (record *Release 1.2*). The chip sees these changes:
   +0.8 and +2.3 ps at SS, TT and FF (``make epoch-measure``). The drain window, ``lkp_ready`` and
   every latency are unchanged.
 
+Release 1.3 is a metal-only ECO on the release 1.2 layout. No cell is added, removed, moved or
+resized, the filler cells stay, and only the masks V1, M2, V2, M3, V3 and M4 differ from release
+1.2's, so the chip can take it on the base wafers of release 1.2. Release 1.2 still builds from its
+commit (25e3d49), and ``make release-1-2-signoff`` and ``make release-1-2-handoff`` sign it off and
+hand it off again. The release 1.3 figures below come from ``make signoff`` on a clean checkout of
+commit b9014b8, whose sign-off run passed every check but two goals that count cells by their
+connections (record *Release 1.3*), so release 1.3 is not signed off yet. The chip sees these
+changes:
+
+- ``chN_rsp_ready`` now comes from two registers through gates instead of straight from a register.
+  It is high when the port-open register is set and the crossbar skid's second entry holds no
+  current response, so a response of the other epoch no longer holds it low for a cycle. The output
+  arc starts at the second entry's valid register (and at the port-open register) and passes a
+  spare NAND gate and the old port-side inverter. In the release 1.3 sign-off run the worst path to
+  ``chN_rsp_ready`` keeps +75.0 ps of setup at SS against the 455 ps channel budget, and the worst
+  hold at FF is +85.4 ps (``make ready-arcs``, the open timer on that run's layout and
+  parasitics). The timing views of release 1.3 carry the new arcs.
+- ``REVISION`` at address 0x0004 reads 0x13.
+- The mask list of the hand-off, from the layer-by-layer comparison of the GDS with release 1.2's
+  on merged shapes (``make mask-list``): V1, M2, V2, M3, V3 and M4 differ, and every other layer,
+  M1 and the cell layers included, is unchanged.
+- Pins, outline, port budgets, feed points, the clock tree and the scan chains stay as in release
+  1.2. The clk_core mean register arrival stays -1.3, +0.8 and +2.3 ps from release 1.0's at SS,
+  TT and FF.
+- Eight of the 550 spare cells joined the design (an inverter and a NAND gate for each channel, in
+  four clusters), and the tie cells of four clusters took loads, five clusters in all. No spare flop
+  joined, so every register still has a free spare flop within 18.1 um, and the README's picture
+  marks the clusters that release 1.3 used.
+
 Outline and pins
 ================
 

@@ -72,6 +72,10 @@ release 1.1                 hold trim       +35.9    0        +5.4    --        
 release 1.1                 sign-off        +45.4    0        +6.5    --        0     54,262  8,806
 release 1.2 ECO             ECO stage       +35.9    0        +5.3    --        0     54,892  8,872
 release 1.2 ECO             sign-off        +45.3    0        +6.5    --        0     54,892  8,872
+release 1.3 trial 1         metal ECO       -142.5   -275.6   --      --        --    54,892  8,872
+release 1.3 trial 2         metal ECO       +5.5     0        --      --        --    54,892  8,872
+release 1.3 metal ECO       metal ECO       +27.3    0        +5.3    --        0     54,892  8,872
+release 1.3 metal ECO       sign-off        +45.3    0        +6.5    --        0     54,892  8,872
 ==========================  ==============  =======  =======  ======  ========  ====  ======  =========
 
 Synthesis slack is the synthesis tool's own estimate of the layout. In the first full pass the
@@ -105,3 +109,9 @@ drive scan_out across the die set its WNS; placement repair buffers them. Record
   90e437f by ``make signoff``: *Release 1.2*. Its release 1.1 stages gave release 1.1's rows again
   (+35.9 ps at the final stage). The ECO stage row is read by the layout's own extraction after the
   route of the new cells, and its cells include the 550 spares.
+- release 1.3, the metal-only ECO on release 1.2's final database: *Release 1.3*. The trial rows
+  were run on release 1.2's database before the edit was committed and read by the layout's own
+  extraction at the final stage; trial 1's WNS is the ``ch2_rsp_ready`` output. The metal ECO row
+  comes from the clean checkout of commit b9014b8, whose release 1.1 and 1.2 stages gave their rows
+  again, and its DRC is the router's check of the 29 windows around the new wires. DRC in the
+  sign-off row counts the judged rules in the sampled windows of the main run.

@@ -40,3 +40,24 @@ housefly_lpm-epoch,setup_slack_ns,0.045304
 housefly_lpm-epoch,synth_cells,41761
 housefly_lpm-epoch,timed_endpoints,56930
 housefly_lpm-epoch,wire_length_um,715662
+housefly_lpm-ready,bench_cycles,18576
+housefly_lpm-ready,bench_fine_interleave_steps_per_cycle,2.332
+housefly_lpm-ready,bench_ipv4_lookups_per_cycle,1
+housefly_lpm-ready,bench_one_subtree_steps_per_cycle,1
+housefly_lpm-ready,bench_passthru_latency_cycles,2
+housefly_lpm-ready,bench_step_latency_cycles,7
+housefly_lpm-ready,bench_steps_per_cycle,4
+housefly_lpm-ready,cell_area_um2,8718.33
+housefly_lpm-ready,core_area_um2,37298
+housefly_lpm-ready,die_area_um2,38155.3
+housefly_lpm-ready,excepted_endpoints,340
+housefly_lpm-ready,exceptions,14
+housefly_lpm-ready,hold_slack_ns,0.006509
+housefly_lpm-ready,logic_power_mw,18.4393
+housefly_lpm-ready,max_delays_ns,4.709
+housefly_lpm-ready,period_ns,0.909
+housefly_lpm-ready,power_mw,66.9986
+housefly_lpm-ready,setup_slack_ns,0.045304
+housefly_lpm-ready,synth_cells,41603
+housefly_lpm-ready,timed_endpoints,56930
+housefly_lpm-ready,wire_length_um,715878
