@@ -92,28 +92,28 @@ every input at every value. Bit 0 of ``REVISION`` moves from its tie-low to the 
 The edit list (``build/ready/flow/reports/ready_edits.rpt``), with the distance from the spare to
 the pin that it joins:
 
-========================  ==================================  ===============================  ===========
-net                       pin                                 spare or tie                     distance
-========================  ==================================  ===============================  ===========
-``_013073_`` (open, ch0)  ``spare_r04_c03_inv0/A``            inverter                         9.14 um
-``ready_eco_port_open_0`` ``spare_r04_c03_nand/A``, inv Y     NAND gate                        new net
-``_007909_`` (valid, ch0) ``spare_r04_c03_nand/B``            NAND gate                        8.25 um
-``ready_eco_not_ready_0`` ``_043084_/A`` (ready driver)       NAND gate Y                      9.56 um
-``spare_r04_c03_low``     ``_070147_/A1``, ``_070147_/C``     ``spare_r04_c03_tielo``          10.84, 10.49 um
-``_013074_`` (open, ch1)  ``spare_r07_c06_inv0/A``            inverter                         20.56 um
-``_007910_`` (valid, ch1) ``spare_r07_c06_nand/B``            NAND gate                        17.43 um
-``ready_eco_not_ready_1`` ``_043082_/A`` (ready driver)       NAND gate Y                      19.39 um
-``spare_r07_c06_high``    ``_070148_/A1``, ``_070148_/C``     ``spare_r07_c06_tiehi``          14.83, 14.74 um
-``_013075_`` (open, ch2)  ``spare_r03_c04_inv0/A``            inverter                         11.49 um
-``_007911_`` (valid, ch2) ``spare_r03_c04_nand/B``            NAND gate                        12.32 um
-``ready_eco_not_ready_2`` ``_043083_/A`` (ready driver)       NAND gate Y                      11.98 um
-``spare_r03_c04_high``    ``_070149_/B``                      ``spare_r03_c04_tiehi``          10.28 um
-``_013076_`` (open, ch3)  ``spare_r00_c05_inv0/A``            inverter                         37.08 um
-``_007912_`` (valid, ch3) ``spare_r00_c05_nand/B``            NAND gate                        36.55 um
-``ready_eco_not_ready_3`` ``rebuffer6589/A`` (ready driver)   NAND gate Y                      27.53 um
-``spare_r01_c05_high``    ``_070150_/B``                      ``spare_r01_c05_tiehi``          7.96 um
-``epoch_eco_opaque_5``    ``u_revision.g_bit[0].u_high/H``    revision tie-high                0.81 um
-========================  ==================================  ===============================  ===========
+=========================  =================================  =======================  ===============
+net                        pin                                spare or tie             distance
+=========================  =================================  =======================  ===============
+``_013073_`` (open, ch0)   ``spare_r04_c03_inv0/A``           inverter                 9.14 um
+``ready_eco_port_open_0``  ``spare_r04_c03_nand/A``, inv Y    NAND gate                new net
+``_007909_`` (valid, ch0)  ``spare_r04_c03_nand/B``           NAND gate                8.25 um
+``ready_eco_not_ready_0``  ``_043084_/A`` (ready driver)      NAND gate Y              9.56 um
+``spare_r04_c03_low``      ``_070147_/A1``, ``_070147_/C``    ``spare_r04_c03_tielo``  10.84, 10.49 um
+``_013074_`` (open, ch1)   ``spare_r07_c06_inv0/A``           inverter                 20.56 um
+``_007910_`` (valid, ch1)  ``spare_r07_c06_nand/B``           NAND gate                17.43 um
+``ready_eco_not_ready_1``  ``_043082_/A`` (ready driver)      NAND gate Y              19.39 um
+``spare_r07_c06_high``     ``_070148_/A1``, ``_070148_/C``    ``spare_r07_c06_tiehi``  14.83, 14.74 um
+``_013075_`` (open, ch2)   ``spare_r03_c04_inv0/A``           inverter                 11.49 um
+``_007911_`` (valid, ch2)  ``spare_r03_c04_nand/B``           NAND gate                12.32 um
+``ready_eco_not_ready_2``  ``_043083_/A`` (ready driver)      NAND gate Y              11.98 um
+``spare_r03_c04_high``     ``_070149_/B``                     ``spare_r03_c04_tiehi``  10.28 um
+``_013076_`` (open, ch3)   ``spare_r00_c05_inv0/A``           inverter                 37.08 um
+``_007912_`` (valid, ch3)  ``spare_r00_c05_nand/B``           NAND gate                36.55 um
+``ready_eco_not_ready_3``  ``rebuffer6589/A`` (ready driver)  NAND gate Y              27.53 um
+``spare_r01_c05_high``     ``_070150_/B``                     ``spare_r01_c05_tiehi``  7.96 um
+``epoch_eco_opaque_5``     ``u_revision.g_bit[0].u_high/H``   revision tie-high        0.81 um
+=========================  =================================  =======================  ===============
 
 Each channel's inverter output and NAND input share a new net (``ready_eco_port_open_N``), the
 inverter and NAND inputs left the cluster's tie nets, the old driver's input left the port-open
@@ -235,11 +235,12 @@ What was not run or stays open
 - DRC coverage of the change (R35). ``make mask-list`` writes the places where the GDS differs from
   release 1.2's (351 boxes on V1 to M4), and ``make drc-coverage`` finds the sign-off check's
   windows that they touch, an even grid of 18 by 23 windows of 9.53 by 9.67 um over the die, and
-  which run drew each. On the main run and seeds 1 to 12 the 351 changed places touch 20 windows; 15 were drawn and 5
-were never drawn, so they are unchecked by the sign-off deck: x13y1, x14y0 and x15y1 (the link of
-channel 3 along the south edge, M2 to M4), x15y22 and x16y21 (channel 1's links under the north
-pins). The router's own check found no violation there. The report is ``make drc-coverage``
-(``build/ready/flow/reports/drc_coverage.rpt``), which fails while a window is unchecked.
+  which run drew each. On the main run and seeds 1 to 12 the 351 changed places touch 20
+  windows; 15 were drawn and 5 were never drawn, so they are unchecked by the sign-off deck: x13y1,
+  x14y0 and x15y1 (the link of channel 3 along the south edge, M2 to M4), x15y22 and x16y21
+  (channel 1's links under the north pins). The router's own check found no violation there. The
+  report is ``make drc-coverage`` (``build/ready/flow/reports/drc_coverage.rpt``), which fails
+  while a window is unchecked.
 - The router's own check of the finished layout covers the windows of the nets with new pins. The
   nets that only lost a wire branch (such as ``_034251_``, whose wire went whole) are left to the
   sign-off DRC, since a cut can only leave less metal.
