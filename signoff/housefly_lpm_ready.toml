@@ -180,9 +180,14 @@ start = "build/epoch/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
 
-# cells_added and cells_removed count a cell by its connections, so the REVISION tie-high that joins
-# bit 0's net counts as added and the tie-low left open as removed (1 and 1). base_layers above holds
-# every cell, fill included, in its place, and placement holds that none moved or went.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[goal]]
 figure = "cells_resized"
 max = 0
