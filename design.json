@@ -5,6 +5,8 @@
     "rtl/lpm_clock_gate.sv",
     "rtl/lpm_sync.sv",
     "rtl/lpm_reset_sync.sv",
+    "rtl/lpm_revision.sv",
+    "rtl/lpm_epoch.sv",
     "rtl/lpm_sram_2048x39.sv",
     "rtl/lpm_sram_128x64_1r1w.sv",
     "rtl/lpm_root_table.sv",
@@ -47,7 +49,7 @@
   "bench": {
     "top": "tb_housefly_lpm",
     "files": [
-      "tb/tb_housefly_lpm.sv"
+      "build/bench/tb_housefly_lpm.sv"
     ],
     "inc": [],
     "data": [
@@ -60,10 +62,10 @@
       "+test=smoke",
       "+test=lookups",
       "+test=control",
-      "+test=reset_core",
+      "+test=reset_core,epoch_resets",
       "+test=reset_cfg",
       "+test=reset_read",
-      "+test=stale,reset_drain",
+      "+test=stale,reset_drain,epoch_late,epoch_twice,ready_skid",
       "+test=backpressure",
       "+test=finite_buffer,parked_load",
       "+test=mixed",

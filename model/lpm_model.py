@@ -494,3 +494,82 @@ class Forwarding:
         assert walked is naive, \
             f"changed root, {address:#x}: walk {walked} naive {naive}"
         return outcome, table
+
+
+# NODE TAGS AND RESET EPOCH
+
+TAG_CONTEXT_BITS = 7
+TAG_ENGINE_LSB = 7
+TAG_EPOCH_BIT = 9
+ENGINES = 4
+
+
+def request_tag(epoch, engine, context):
+    return (epoch << TAG_EPOCH_BIT) | (engine << TAG_ENGINE_LSB) | context
+
+
+def tag_fields(tag):
+    """Epoch, engine and context of a response tag. Bits [15:10] are ignored."""
+    epoch = (tag >> TAG_EPOCH_BIT) & 1
+    engine = (tag >> TAG_ENGINE_LSB) & 3
+    context = tag & ((1 << TAG_CONTEXT_BITS) - 1)
+    return epoch, engine, context
+
+
+class ResetEpoch:
+    """Epoch and sent flag on clk_core, with the response checks that use them.
+
+    Neither flop has a reset, so both start from whatever value power-up or scan shift left.
+    """
+
+    def __init__(self, epoch, sent):
+        self.epoch = epoch & 1
+        self.sent = bool(sent)
+        self.waiting = set()
+        self.dropped = 0
+
+    def request(self, engine, context):
+        """A request transfer on any channel. Returns its tag."""
+        self.sent = True
+        self.waiting.add((engine, context))
+        return request_tag(self.epoch, engine, context)
+
+    def response(self, tag):
+        """A response transfer. True when its context takes it, False when it is dropped.
+
+        An engine number of ENGINES or more is never waiting, so the waiting test covers it.
+        """
+        epoch, engine, context = tag_fields(tag)
+        if epoch != self.epoch or (engine, context) not in self.waiting:
+            self.dropped += 1
+            return False
+        self.waiting.remove((engine, context))
+        return True
+
+    def core_reset(self):
+        # The toggle comes in the first cycle with stage 3 asserted, after the ports have closed.
+        if self.sent:
+            self.epoch ^= 1
+            self.sent = False
+        self.waiting.clear()
+        self.dropped = 0
+
+    def cfg_reset(self):
+        """A clk_cfg reset alone touches no clk_core register, the epoch and sent flag included."""
+
+
+# CONSTANT REGISTERS
+
+REG_ID = 0x0000
+REG_REVISION = 0x0004
+ID_BASE = 0x4C504D00
+REVISION = 0x13                     # major and minor release, a nibble each
+
+
+def read_constant(address, engines=ENGINES):
+    """Read data of a register that no write, event or reset changes."""
+    if address == REG_ID:
+        return ID_BASE + engines
+    if address == REG_REVISION:
+        return REVISION
+    raise KeyError(f"{address:#06x} is not a constant register")

@@ -5,7 +5,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lpm_model import (IPV4, IPV6, KIND_OUTSIDE, KIND_ROOT_INVALID, KIND_ROOT_RESULT,
                        KIND_WALK_DEFAULT, KIND_WALK_EXTERNAL, KIND_WALK_INTERNAL,
-                       Forwarding, Placement, Prefix)
+                       REG_ID, REG_REVISION, Forwarding, Placement, Prefix, ResetEpoch,
+                       read_constant, request_tag)
 
 DEFAULTS = {IPV4: 0x0000D04, IPV6: 0x0000D06}
 
@@ -135,6 +136,84 @@ def test_ipv6_last_step():
     internal, _ = node_fields(forwarding, outcome.nodes[-1])
     # /63 is bit 0 and the /64 ending in 1 is bit 2; bits above 2 may carry filler
     assert internal & {0, 1, 2} == {0, 2}
+
+
+# RESET EPOCH
+
+POWER_UP = [(epoch, sent) for epoch in (0, 1) for sent in (False, True)]
+
+
+def test_request_tag_format():
+    assert request_tag(1, 3, 0x7F) == 0x3FF
+    assert request_tag(0, 2, 5) == 0x105
+    for epoch, sent in POWER_UP:
+        tags = ResetEpoch(epoch, sent)
+        tag = tags.request(1, 9)
+        assert tag >> 10 == 0 and (tag >> 9) & 1 == epoch
+        # the fabric may set bits [15:10], never bit 9
+        assert tags.response(tag | 0xFC00)
+        tags.request(1, 9)
+        assert not tags.response(tag ^ (1 << 9))
+        assert tags.dropped == 1
+
+
+def test_epoch_late_response_dropped():
+    # A request before the reset, its response after the drain window, when a new lookup has
+    # taken the same context.
+    for epoch, sent in POWER_UP:
+        tags = ResetEpoch(epoch, sent)
+        old = tags.request(0, 5)
+        tags.core_reset()
+        assert tags.epoch == epoch ^ 1 and not tags.sent
+        new = tags.request(0, 5)
+        assert new ^ old == 1 << 9
+        assert not tags.response(old)
+        assert tags.dropped == 1
+        assert tags.response(new)
+        assert tags.dropped == 1
+
+
+def test_epoch_two_resets():
+    for epoch, sent in POWER_UP:
+        tags = ResetEpoch(epoch, sent)
+        owed = [tags.request(engine, context) for engine in range(4) for context in (0, 64, 127)]
+        tags.core_reset()
+        # second reset with no request between, as in a second reset inside the drain window
+        tags.core_reset()
+        assert tags.epoch == epoch ^ 1
+        new = [tags.request(engine, 64) for engine in range(4)]
+        for tag in owed:
+            assert not tags.response(tag)
+        assert tags.dropped == len(owed)
+        for tag in new:
+            assert tags.response(tag)
+        assert tags.dropped == len(owed)
+
+
+def test_epoch_power_up_reset():
+    # A reset with no request since power-up toggles only when the flag powered up set.
+    for epoch, sent in POWER_UP:
+        tags = ResetEpoch(epoch, sent)
+        tags.core_reset()
+        assert tags.epoch == epoch ^ int(sent) and not tags.sent
+
+
+def test_cfg_reset_keeps_epoch():
+    for epoch, sent in POWER_UP:
+        tags = ResetEpoch(epoch, sent)
+        tag = tags.request(2, 17)
+        tags.cfg_reset()
+        assert (tags.epoch, tags.sent) == (epoch, True)
+        assert tags.response(tag)
+        tags.cfg_reset()
+        tags.core_reset()
+        assert tags.epoch == epoch ^ 1
+
+
+def test_revision():
+    assert read_constant(REG_REVISION) == 0x13
+    assert read_constant(REG_REVISION) >> 8 == 0
+    assert read_constant(REG_ID) == 0x4C504D04
 
 
 if __name__ == "__main__":

@@ -150,6 +150,7 @@ module housefly_lpm #(parameter int ENGINES = 4) (
   logic [31:0]                core_rdata;
 
   logic [15:0]                unused_scan_in;
+  logic                       epoch;
 
   // SCAN
   // The chains are stitched after placement, so the RTL leaves scan_in open and scan_out low.
@@ -278,13 +279,23 @@ module housefly_lpm #(parameter int ENGINES = 4) (
   assign ch2_req_tag = ch_req_tag[2];
   assign ch3_req_tag = ch_req_tag[3];
 
+  // The tag's epoch bit tells responses to requests sent before the last reset from new ones.
+  lpm_epoch u_epoch (
+    .clk          (clk_core),
+    .rst          (rst_core),
+    .ch_req_valid (ch_req_valid),
+    .ch_req_ready (ch_req_ready),
+    .epoch        (epoch)
+  );
+
   lpm_rsp_xbar #(.ENGINES(ENGINES)) u_xbar (
     .clk          (clk_core),
     .rst          (rst_core),
     .rst_port     (rst_core_port),
     .scan_en      (scan_en),
+    .epoch        (epoch),
     .ch_rsp_valid (ch_rsp_valid),
-    .ch_rsp_ready (ch_rsp_ready),
+    .ch_ready     (ch_rsp_ready),
     .ch_rsp_data  (ch_rsp_data),
     .ch_rsp_tag   (ch_rsp_tag),
     .eng_valid    (rsp_valid),
@@ -300,6 +311,7 @@ module housefly_lpm #(parameter int ENGINES = 4) (
     .rst          (rst_core),
     .rst_port     (rst_core_port),
     .scan_en      (scan_en),
+    .epoch        (epoch),
     .eng_valid    (req_valid),
     .eng_node     (req_node),
     .eng_channel  (req_channel),

@@ -33,6 +33,8 @@ module lpm_cfg_regs #(parameter int ENGINES = 4) (
   input  logic [3:0]         xbar_drop_events
 );
 
+  logic [7:0]  revision;
+
   typedef enum logic [1:0] {
     PHASE_IDLE,
     PHASE_DECODE,
@@ -67,6 +69,11 @@ module lpm_cfg_regs #(parameter int ENGINES = 4) (
   logic [31:0] steps;
   logic [31:0] dropped;
   logic [31:0] parked;
+
+  // REVISION
+  lpm_revision #(.VALUE(lpm_pkg::REVISION)) u_revision (
+    .revision (revision)
+  );
 
   // REQUEST SYNCHRONIZER
   lpm_sync #(.WIDTH(1)) u_req_sync (
@@ -156,6 +163,7 @@ module lpm_cfg_regs #(parameter int ENGINES = 4) (
       lpm_pkg::REG_INTERLEAVE: register_value = {27'd0, interleave};
       lpm_pkg::REG_DEFAULT_V4: register_value = {4'd0, default_v4};
       lpm_pkg::REG_DEFAULT_V6: register_value = {4'd0, default_v6};
+      lpm_pkg::REG_REVISION:   register_value = {24'd0, revision};
       lpm_pkg::REG_LOOKUPS:    register_value = lookups;
       lpm_pkg::REG_RESULTS:    register_value = results;
       lpm_pkg::REG_STEPS:      register_value = steps;

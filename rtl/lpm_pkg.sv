@@ -30,6 +30,7 @@ package lpm_pkg;
   // TAG
   localparam int TAG_CONTEXT_LSB = 0;
   localparam int TAG_ENGINE_LSB  = 7;
+  localparam int TAG_EPOCH_BIT   = 9;
 
   // STATE ROW
   localparam int STATE_STEP_LSB       = 0;    // 3 bits
@@ -48,6 +49,7 @@ package lpm_pkg;
   localparam logic [15:0] REG_INTERLEAVE = 16'h0001;
   localparam logic [15:0] REG_DEFAULT_V4 = 16'h0002;
   localparam logic [15:0] REG_DEFAULT_V6 = 16'h0003;
+  localparam logic [15:0] REG_REVISION   = 16'h0004;
   localparam logic [15:0] REG_LOOKUPS    = 16'h0010;
   localparam logic [15:0] REG_RESULTS    = 16'h0011;
   localparam logic [15:0] REG_STEPS      = 16'h0012;
@@ -61,5 +63,6 @@ package lpm_pkg;
 
   // IDENTIFIER
   localparam logic [31:0] ID_BASE = 32'h4C504D00;   // plus ENGINES
+  localparam logic [7:0]  REVISION = 8'h13;          // major and minor release, a nibble each
 
 endpackage

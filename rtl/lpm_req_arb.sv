@@ -4,6 +4,7 @@ module lpm_req_arb #(parameter int ENGINES = 4) (
   input  logic                      rst,
   input  logic                      rst_port,
   input  logic                      scan_en,
+  input  logic                      epoch,
   input  logic [ENGINES-1:0]        eng_valid,
   input  logic [ENGINES-1:0][27:0]  eng_node,
   input  logic [ENGINES-1:0][1:0]   eng_channel,
@@ -99,7 +100,7 @@ module lpm_req_arb #(parameter int ENGINES = 4) (
     // PINS
     assign ch_req_valid[c] = out_valid;
     assign ch_req_addr[c] = {4'b0000, out_entry[ENTRY_BITS-1 -: NODE_BITS]};
-    assign ch_req_tag[c] = {7'b0000000, out_entry[lpm_pkg::ENGINE_BITS + lpm_pkg::CONTEXT_BITS - 1:0]};
+    assign ch_req_tag[c] = {6'b000000, epoch, out_entry[lpm_pkg::ENGINE_BITS + lpm_pkg::CONTEXT_BITS - 1:0]};
   end
 
   // GRANT TO ENGINES

@@ -4,15 +4,16 @@ module lpm_rsp_xbar #(parameter int ENGINES = 4) (
   input  logic                      rst,
   input  logic                      rst_port,
   input  logic                      scan_en,
+  input  logic                      epoch,
   input  logic [3:0]                ch_rsp_valid,
-  output logic [3:0]                ch_rsp_ready,     // registered, low while rst_port
+  output logic [3:0]                ch_ready,         // port open and second entry empty, through one gate
   input  logic [3:0][511:0]         ch_rsp_data,
   input  logic [3:0][15:0]          ch_rsp_tag,
   output logic [ENGINES-1:0]        eng_valid,
   output logic [ENGINES-1:0][6:0]   eng_context,
   output logic [ENGINES-1:0][310:0] eng_node,
   input  logic [ENGINES-1:0]        eng_ready,        // registered in the engine
-  output logic [3:0]                drop_events,      // per channel: response with engine >= ENGINES dropped
+  output logic [3:0]                drop_events,      // per channel: response of the other epoch, or with engine >= ENGINES, dropped
   output logic [3:0]                ch_rsp_taken      // per channel: response taken in the cycle before
 );
 
@@ -21,6 +22,8 @@ module lpm_rsp_xbar #(parameter int ENGINES = 4) (
   localparam logic [3:0] ENGINE_PRESENT = 4'((1 << ENGINES) - 1);
 
   logic [3:0]                           push;
+  logic [3:0]                           push_current;   // taken and of the current epoch
+  logic [3:0]                           stale;          // taken and of the other epoch
   logic [3:0]                           pop;
   logic [3:0]                           drop;
   logic [3:0]                           head_valid;
@@ -47,10 +50,16 @@ module lpm_rsp_xbar #(parameter int ENGINES = 4) (
 
     assign used_node = {ch_rsp_data[c][315:288], ch_rsp_data[c][283:256], ch_rsp_data[c][255:128], ch_rsp_data[c][126:0]};
 
-    assign push[c] = ch_rsp_valid[c] & ch_rsp_ready[c];
+    assign push[c] = ch_rsp_valid[c] & ch_ready[c];
+    assign stale[c] = push[c] & (ch_rsp_tag[c][lpm_pkg::TAG_EPOCH_BIT] ^ epoch);
+    assign push_current[c] = push[c] & ~stale[c];
+
+    // A response of the other epoch is written like any other, but its valid bit stays clear, so the
+    // data clock enables and the steering keep their logic. Ready follows the second entry's valid bit,
+    // so such a response costs the channel no cycle.
     assign head_load = (~head_valid[c] | pop[c]) & (spare_valid[c] | push[c]);
     assign spare_load = push[c] & head_valid[c] & ~pop[c];
-    assign spare_valid_next[c] = (spare_valid[c] | spare_load) & ~pop[c];
+    assign spare_valid_next[c] = (spare_valid[c] | (spare_load & push_current[c])) & ~pop[c];
 
     lpm_clock_gate u_head_gate (
       .clk         (clk),
@@ -92,18 +101,27 @@ module lpm_rsp_xbar #(parameter int ENGINES = 4) (
       head_valid <= '0;
       spare_valid <= '0;
     end else begin
-      head_valid <= (head_valid & ~pop) | spare_valid | push;
+      head_valid <= (head_valid & ~pop) | spare_valid | push_current;
       spare_valid <= spare_valid_next;
     end
   end
+
+  // PORT OPEN AND READY
+  // Ready is low while the second entry holds a current response, and in the cycle after one with
+  // rst_port asserted. It comes from two registers through one gate, so that the long path from
+  // ch_rsp_valid still ends at the second entry's valid register. The port-open registers keep the
+  // name of the ready registers that they replace, ch_rsp_ready.
+  logic [3:0] ch_rsp_ready;   // port open: rst_port delayed by one cycle
 
   always_ff @(posedge clk) begin
     if (rst_port) begin
       ch_rsp_ready <= '0;
     end else begin
-      ch_rsp_ready <= ~spare_valid_next;
+      ch_rsp_ready <= '1;
     end
   end
+
+  assign ch_ready = ch_rsp_ready & ~spare_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -119,17 +137,22 @@ module lpm_rsp_xbar #(parameter int ENGINES = 4) (
     assign pop[c] = drop[c] | (|grant_by_channel[c]);
   end
 
-  // With four engines every engine number exists, so no register is kept for a pulse that never comes.
+  // With four engines every engine number exists, so only the epoch drops are counted, in the cycle
+  // in which the response is taken.
   if (ENGINES < 4) begin : g_drop_events
+    logic [3:0] drop_q;
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        drop_events <= '0;
+        drop_q <= '0;
       end else begin
-        drop_events <= drop;
+        drop_q <= drop;
       end
     end
-  end else begin : g_no_drop_events
-    assign drop_events = '0;
+
+    assign drop_events = drop_q | stale;
+  end else begin : g_stale_events
+    assign drop_events = stale;
   end
 
   // ROUND-ROBIN AND STEERING PER ENGINE

@@ -73,10 +73,10 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 [[allow]]
 what = "constant_output"
 names = [
-    "ch*_req_addr[28]", "ch*_req_addr[29]", "ch*_req_addr[30]", "ch*_req_addr[31]", "ch*_req_tag[9]", "ch*_req_tag[10]", "ch*_req_tag[11]", "ch*_req_tag[12]",
+    "ch*_req_addr[28]", "ch*_req_addr[29]", "ch*_req_addr[30]", "ch*_req_addr[31]", "ch*_req_tag[10]", "ch*_req_tag[11]", "ch*_req_tag[12]",
     "ch*_req_tag[13]", "ch*_req_tag[14]", "ch*_req_tag[15]",
 ]
-reason = "node addresses carry a 28-bit index under four zero bits, and request tags use bits 8 to 0 only"
+reason = "node addresses carry a 28-bit index under four zero bits, and request tags use bits 9 to 0 only"
 
 [[allow]]
 what = "unread_input"
@@ -106,13 +106,13 @@ names = [
     "ch*_rsp_data[487]", "ch*_rsp_data[488]", "ch*_rsp_data[489]", "ch*_rsp_data[490]", "ch*_rsp_data[491]", "ch*_rsp_data[492]", "ch*_rsp_data[493]", "ch*_rsp_data[494]",
     "ch*_rsp_data[495]", "ch*_rsp_data[496]", "ch*_rsp_data[497]", "ch*_rsp_data[498]", "ch*_rsp_data[499]", "ch*_rsp_data[500]", "ch*_rsp_data[501]", "ch*_rsp_data[502]",
     "ch*_rsp_data[503]", "ch*_rsp_data[504]", "ch*_rsp_data[505]", "ch*_rsp_data[506]", "ch*_rsp_data[507]", "ch*_rsp_data[508]", "ch*_rsp_data[509]", "ch*_rsp_data[510]",
-    "ch*_rsp_data[511]", "ch*_rsp_tag[9]", "ch*_rsp_tag[10]", "ch*_rsp_tag[11]", "ch*_rsp_tag[12]", "ch*_rsp_tag[13]", "ch*_rsp_tag[14]", "ch*_rsp_tag[15]",
+    "ch*_rsp_data[511]", "ch*_rsp_tag[10]", "ch*_rsp_tag[11]", "ch*_rsp_tag[12]", "ch*_rsp_tag[13]", "ch*_rsp_tag[14]", "ch*_rsp_tag[15]",
     "lkp_addr[32]", "lkp_addr[33]", "lkp_addr[34]", "lkp_addr[35]", "lkp_addr[36]", "lkp_addr[37]", "lkp_addr[38]", "lkp_addr[39]",
     "lkp_addr[40]", "lkp_addr[41]", "lkp_addr[42]", "lkp_addr[43]", "lkp_addr[44]", "lkp_addr[45]", "lkp_addr[46]", "lkp_addr[47]",
     "lkp_addr[48]", "lkp_addr[49]", "lkp_addr[50]", "lkp_addr[51]", "lkp_addr[52]", "lkp_addr[53]", "lkp_addr[54]", "lkp_addr[55]",
     "lkp_addr[56]", "lkp_addr[57]", "lkp_addr[58]", "lkp_addr[59]", "lkp_addr[60]", "lkp_addr[61]", "lkp_addr[62]", "lkp_addr[63]",
 ]
-reason = "node bits outside the four fields of the node format, response tag bits above the engine number, and IPv6 address bits below /64 are never read"
+reason = "node bits outside the four fields of the node format, response tag bits above the epoch, and IPv6 address bits below /64 are never read"
 
 [[crossing]]
 scheme = "reset"

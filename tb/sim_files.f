@@ -1,10 +1,14 @@
 sim/fakeram7_2048x39.sv
 sim/fakeregfile_128x64.sv
 sim/ICGx1_ASAP7_75t_R.v
+sim/TIEHIx1_ASAP7_75t_R.v
+sim/TIELOx1_ASAP7_75t_R.v
 rtl/lpm_pkg.sv
 rtl/lpm_clock_gate.sv
 rtl/lpm_sync.sv
 rtl/lpm_reset_sync.sv
+rtl/lpm_revision.sv
+rtl/lpm_epoch.sv
 rtl/lpm_sram_2048x39.sv
 rtl/lpm_sram_128x64_1r1w.sv
 rtl/lpm_root_table.sv
@@ -18,5 +22,5 @@ rtl/lpm_passthru.sv
 rtl/lpm_cfg_port.sv
 rtl/lpm_cfg_regs.sv
 rtl/housefly_lpm.sv
-tb/tb_housefly_lpm.sv
+build/bench/tb_housefly_lpm.sv
 tb/lpm_memory_checks.sv

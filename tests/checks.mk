@@ -13,7 +13,7 @@ THRESHOLD_CELLS := $(CHECK_DIR)/cells/threshold_cells.v
 NETLIST_OPTIONS = $(call netlist_options,$(CELL_MODELS))
 ALL_PASSED := '^[0-9]+ passed, 0 failed$$'
 MEMORY_FILES ?= tb/sim_files.f
-MEMORY_OPTIONS ?=
+MEMORY_OPTIONS ?= $(call random_start_options,lpm_epoch)
 
 .PHONY: xcheck xcheck-netlist xcheck-damaged scan-shift scan-shift-damaged check-netlist-present memory-checks \
 	handoff-pins-damaged handoff-band-damaged merge-test merge-test-mutant
@@ -26,17 +26,26 @@ check-netlist-present:
 	@echo "netlist $(CHECK_NETLIST)"
 
 # FOUR-STATE RESET CHECK
+# Each run starts with the epoch and sent flag deposited at 0 and at 1 (+epoch), on the RTL and on
+# the final netlist, whose registers netlist_flops.py lists for the deposit.
 xcheck:
 	@mkdir -p $(CHECK_DIR)/xcheck
-	set -o pipefail; timeout $(CHECK_TIMEOUT) $(call sim_command,tests/xcheck/rtl.f,tb_xcheck) 2>&1 \
-		| tee $(CHECK_DIR)/xcheck/rtl.log
-	@grep -Eq $(ALL_PASSED) $(CHECK_DIR)/xcheck/rtl.log
+	@failed=0; for epoch in 0 1; do \
+		timeout $(CHECK_TIMEOUT) $(call sim_command,tests/xcheck/rtl.f,tb_xcheck) +epoch=$$epoch \
+			> $(CHECK_DIR)/xcheck/rtl_epoch$$epoch.log 2>&1; \
+		grep -h 'ERROR\|passed' $(CHECK_DIR)/xcheck/rtl_epoch$$epoch.log; \
+		grep -Eq $(ALL_PASSED) $(CHECK_DIR)/xcheck/rtl_epoch$$epoch.log || failed=1; \
+	done; exit $$failed
 
 xcheck-netlist: check-netlist-present $(THRESHOLD_CELLS)
 	@mkdir -p $(CHECK_DIR)/xcheck
-	set -o pipefail; timeout $(CHECK_TIMEOUT) $(call sim_command,tests/xcheck/netlist.f,tb_xcheck) \
-		$(NETLIST_OPTIONS) $(CHECK_NETLIST) 2>&1 | tee $(CHECK_DIR)/xcheck/netlist.log
-	@grep -Eq $(ALL_PASSED) $(CHECK_DIR)/xcheck/netlist.log
+	python3 tests/xcheck/netlist_flops.py $(CHECK_NETLIST) $(CHECK_DIR)/xcheck/netlist_flops.svh
+	@failed=0; for epoch in 0 1; do \
+		timeout $(CHECK_TIMEOUT) $(call sim_command,tests/xcheck/netlist.f,tb_xcheck) +epoch=$$epoch \
+			$(NETLIST_OPTIONS) $(CHECK_NETLIST) > $(CHECK_DIR)/xcheck/netlist_epoch$$epoch.log 2>&1; \
+		grep -h 'ERROR\|passed' $(CHECK_DIR)/xcheck/netlist_epoch$$epoch.log; \
+		grep -Eq $(ALL_PASSED) $(CHECK_DIR)/xcheck/netlist_epoch$$epoch.log || failed=1; \
+	done; exit $$failed
 
 # The RTL check on a copy whose result output register has lost its reset, which has to fail.
 XCHECK_DAMAGED := $(CHECK_DIR)/xcheck_damaged
@@ -57,7 +66,7 @@ xcheck-damaged:
 # The bench with the bound memory checks of tb/lpm_memory_checks.sv, which the sign-off bench leaves
 # out because they name internal signals. Every use of read data must follow a read at the edge
 # before, and the workload reports the share of cycles in which each memory clock runs.
-memory-checks:
+memory-checks: $(BENCH)
 	@mkdir -p $(CHECK_DIR)/memory
 	@failed=0; for test in smoke workload; do \
 		timeout $(CHECK_TIMEOUT) $(call sim_command,$(MEMORY_FILES),tb_housefly_lpm) $(MEMORY_OPTIONS) +test=$$test \
