@@ -112,7 +112,7 @@ $(FLOW_DIR)/place.sum: $(FLOW_DIR)/global_place.odb FORCE
 	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/global_place.def $(BLOCK_DIR)/place.tcl)
 
 $(FLOW_DIR)/clock.sum: $(FLOW_DIR)/place.odb FORCE
-	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/place.def $(BLOCK_DIR)/clock.tcl)
+	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/place.def $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/spares.tcl)
 
 $(FLOW_DIR)/route.sum: $(FLOW_DIR)/clock.odb FORCE
 	$(call input_sum,$(LAYOUT_COMMON) $(FLOW_DIR)/clock.def $(BLOCK_DIR)/route.tcl)

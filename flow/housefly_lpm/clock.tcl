@@ -401,6 +401,13 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# SPARE CELLS
+# They come after the tree, because a dont_touch flop stops the tree builder, and their tie nets
+# are routed with the rest.
+source $block_dir/spares.tcl
+detailed_placement
+check_placement
+
 # REPORTS
 estimate_parasitics -placement
 report_stage_timing clock

@@ -35,6 +35,44 @@ load_stage global_place
 read_constraints
 estimate_parasitics -placement
 
+# REVISION TIES
+# Both ties of each REVISION bit stand together beside the read data registers, so that a metal
+# change can move the bit from one to the other. The ties and their nets are dont_touch from here
+# on, because repair otherwise moves each tie to its loads and buffers its net.
+set read_x 0
+set read_y 0
+set read_count 0
+foreach inst [[block] getInsts] {
+    if {[regexp {^u_cfg_regs\.core_rdata\\?\[[0-7]\\?\]} [$inst getName]]} {
+        lassign [inst_center $inst] x y
+        incr read_x $x
+        incr read_y $y
+        incr read_count
+    }
+}
+if {$read_count != 8} {
+    check_fault "revision ties: $read_count read data registers of bits 7 to 0, not 8"
+    set read_count 1
+}
+set tie_count 0
+foreach inst [[block] getInsts] {
+    if {![string match u_cfg_regs.u_revision.* [$inst getName]]} {
+        continue
+    }
+    $inst setLocation [expr {$read_x / $read_count}] [expr {$read_y / $read_count}]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+    incr tie_count
+}
+if {$tie_count != 16} {
+    check_fault "revision ties: $tie_count tie cells, not 16"
+}
+
 buffer_ports -inputs -outputs
 
 # Timing repair may take a port buffer out again and leave logic at the pin, which sign-off

@@ -1,7 +1,7 @@
 # SPARE CELLS
-# Source this after the fill is removed and after global_route -start_incremental, because the tie
-# nets are new and need routes. Every placed cell counts as taken. The spares are left PLACED on free
-# sites, so that detailed_placement with the start cells LOCKED keeps them where they are.
+# Source this on a legal placement without fill. Every placed cell counts as taken, and the spares
+# are left PLACED on free sites that keep two sites clear on either side, so that a later detailed
+# placement leaves them where they are.
 
 # CLUSTER CONTENTS
 # Kinds in placing order, widest first. Drive strengths are the ones the netlist uses most, all RVT.

@@ -107,6 +107,24 @@ proc check_constraints {stage} {
             }
             set warning "[llength $names] unconstrained endpoints, such as [lindex $names 0]"
         }
+        if {[string match "*unclocked register/latch pins*" $warning]} {
+            set spares 0
+            set names [lmap name $names {
+                set inst [[block] findInst [file dirname $name]]
+                if {$inst ne "NULL" && [file tail $name] eq "CLK" && [spare_flop $inst]} {
+                    incr spares
+                    continue
+                }
+                set name
+            }]
+            if {$spares} {
+                puts "note: $spares spare flops have their clock pins tied"
+            }
+            if {![llength $names]} {
+                continue
+            }
+            set warning "[llength $names] unclocked register pins, such as [lindex $names 0]"
+        }
         check_fault "constraints: $warning"
     }
 }

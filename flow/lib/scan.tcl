@@ -1,6 +1,24 @@
 # SCAN FLOPS AND CLOCK ROOTS
+# Spare flops stand on no chain. Each is marked by its name and has its clock pin on a tie.
+proc spare_flop {inst} {
+    if {![string match spare_*_flop [$inst getName]]} {
+        return 0
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL"} {
+        return 0
+    }
+    set driver [$clock getFirstOutput]
+    expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
+}
+
 proc scan_flops {} {
-    instances_of_master SDF*
+    lmap inst [instances_of_master SDF*] {
+        if {[spare_flop $inst]} {
+            continue
+        }
+        set inst
+    }
 }
 
 # The port that clocks a net, followed back through buffers, inverters and clock gates; empty when
