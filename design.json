@@ -59,14 +59,14 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke,stall_rate_v4,drop_pair",
       "+test=lookups",
       "+test=control",
       "+test=reset_core,epoch_resets",
       "+test=reset_cfg",
       "+test=reset_read",
       "+test=stale,reset_drain,epoch_late,epoch_twice,ready_skid",
-      "+test=backpressure",
+      "+test=backpressure,stall_rate_v6",
       "+test=finite_buffer,parked_load",
       "+test=mixed",
       "+test=workload",
