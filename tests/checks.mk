@@ -16,7 +16,7 @@ MEMORY_FILES ?= tb/sim_files.f
 MEMORY_OPTIONS ?= $(call random_start_options,lpm_epoch)
 
 .PHONY: xcheck xcheck-netlist xcheck-damaged scan-shift scan-shift-damaged check-netlist-present memory-checks \
-	handoff-pins-damaged handoff-band-damaged merge-test merge-test-mutant
+	handoff-pins-damaged handoff-band-damaged merge-test merge-test-mutant bench-engines3
 
 $(THRESHOLD_CELLS): tests/netlist/threshold_cells.py $(CELL_MODELS)
 	python3 tests/netlist/threshold_cells.py $@ $(CELL_MODELS)
@@ -77,6 +77,31 @@ memory-checks: $(BENCH)
 	grep '^MEMCLOCK' $(CHECK_DIR)/memory/workload.log | tee $(CHECK_DIR)/memory/memory_clocks.rpt; \
 	test $$(wc -l < $(CHECK_DIR)/memory/memory_clocks.rpt) -eq 18 || { echo "memory-checks: not 18 memory clocks"; failed=1; }; \
 	exit $$failed
+
+# THREE ENGINES
+# The sign-off bench with ENGINES = 3 in the bench and in the DUT, set by a define in a file read
+# ahead of the bench. Each test runs on its own, so that one failure hides no other. The bound memory
+# checks stay out, as in the sign-off bench.
+ENGINES3_DIR := $(CHECK_DIR)/engines3
+ENGINES3_TESTS := smoke lookups control reset_core reset_cfg reset_read stale backpressure finite_buffer mixed \
+	workload reset_drain parked_load epoch_late epoch_twice epoch_resets ready_skid stall_rate_v4 stall_rate_v6 \
+	drop_pair
+ENGINES3_OPTIONS := $(call random_start_options,lpm_epoch)
+
+bench-engines3: $(BENCH)
+	@mkdir -p $(ENGINES3_DIR)
+	@printf '`define BENCH_ENGINES 3\n' > $(ENGINES3_DIR)/engines.svh
+	@{ echo $(ENGINES3_DIR)/engines.svh; grep -v lpm_memory_checks tb/sim_files.f; } > $(ENGINES3_DIR)/files.f
+	@failed=0; for test in $(ENGINES3_TESTS); do \
+		timeout $(CHECK_TIMEOUT) $(call sim_command,$(ENGINES3_DIR)/files.f,tb_housefly_lpm) $(ENGINES3_OPTIONS) \
+			+test=$$test > $(ENGINES3_DIR)/$$test.log 2>&1 || failed=1; \
+		grep -h 'over cycles\|rose by [^2]\|FIGURE steps_per_cycle\|BENCH FAIL' $(ENGINES3_DIR)/$$test.log; \
+		if grep -q '^BENCH PASS' $(ENGINES3_DIR)/$$test.log && ! grep -q 'BENCH FAIL' $(ENGINES3_DIR)/$$test.log; then \
+			echo "$$test: pass"; \
+		else \
+			echo "$$test: FAIL, see $(ENGINES3_DIR)/$$test.log"; failed=1; \
+		fi; \
+	done; exit $$failed
 
 # RESULT MERGE ROUND-ROBIN
 # A unit bench of the result merge with lone and contending sources under res_ready patterns. It
