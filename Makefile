@@ -372,8 +372,8 @@ early: $(FLOW_DIR)/global_place.odb
 # CONTINUOUS INTEGRATION
 # The model's tests, the flow through placement with its own checks, the equivalence check of the
 # placed netlist, the early sign-off run on the global placement, the four-state reset check, the
-# unit test of the result merge, and the sign-off command's lock, design, bench, coverage and mutants
-# checks. Coverage runs since the RTL freeze.
+# unit test of the result merge, the sign-off command's lock, design, bench, coverage and mutants
+# checks, and the bench at three engines. Coverage runs since the RTL freeze.
 ci-model:
 	python3 model/test_model.py
 
@@ -382,7 +382,7 @@ ci-flow: $(FLOW_DIR)/global_place.odb check-stack check-floorplan
 ci-signoff: $(BENCH)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
-ci: ci-model ci-flow equiv early xcheck merge-test ci-signoff
+ci: ci-model ci-flow equiv early xcheck merge-test ci-signoff bench-engines3
 
 # SIGN-OFF
 # Every stage to the GDS, the own checks of the final layout and its whole sign-off run. All of them

@@ -158,6 +158,37 @@ command = "make equiv-final EQUIV_FINAL_DEPS="
 says = "is not proved equal to the RTL"
 needs = ["build/flow/final.v"]
 
+# PROJECT TARGETS
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "placed_cells"
+max = 58500
+
+# logic power: the whole at TT without the memories
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 19.0
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.70
+
 # feed points on the M7 straps, written by make power-sources
 [power]
 sources.VDD = [
