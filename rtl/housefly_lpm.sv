@@ -77,6 +77,9 @@ module housefly_lpm #(parameter int ENGINES = 4) (
   output logic [31:0]  cfg_rdata
 );
 
+  // Epoch drops on four bits, and drops by engine number on four more when an engine number can be missing
+  localparam int XBAR_DROP_BITS = (ENGINES < 4) ? 8 : 4;
+
   logic                       rst_core;
   logic                       rst_core_port;
   logic                       rst_cfg;
@@ -128,7 +131,7 @@ module housefly_lpm #(parameter int ENGINES = 4) (
   logic [ENGINES-1:0]         step_events;
   logic [ENGINES-1:0]         drop_events;
   logic [ENGINES-1:0]         park_events;
-  logic [3:0]                 xbar_drop_events;
+  logic [XBAR_DROP_BITS-1:0]  xbar_drop_events;
   logic                       lookup_event;
   logic                       result_event;
 
@@ -288,7 +291,7 @@ module housefly_lpm #(parameter int ENGINES = 4) (
     .epoch        (epoch)
   );
 
-  lpm_rsp_xbar #(.ENGINES(ENGINES)) u_xbar (
+  lpm_rsp_xbar #(.ENGINES(ENGINES), .DROP_BITS(XBAR_DROP_BITS)) u_xbar (
     .clk          (clk_core),
     .rst          (rst_core),
     .rst_port     (rst_core_port),
@@ -373,7 +376,7 @@ module housefly_lpm #(parameter int ENGINES = 4) (
     .core_rdata (core_rdata)
   );
 
-  lpm_cfg_regs #(.ENGINES(ENGINES)) u_cfg_regs (
+  lpm_cfg_regs #(.ENGINES(ENGINES), .XBAR_DROP_BITS(XBAR_DROP_BITS)) u_cfg_regs (
     .clk              (clk_core),
     .rst              (rst_core),
     .core_req         (core_req),

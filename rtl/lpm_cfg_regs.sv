@@ -1,5 +1,8 @@
 // Control registers on clk_core: core side of the handshake, settings, counters and root access.
-module lpm_cfg_regs #(parameter int ENGINES = 4) (
+module lpm_cfg_regs #(
+  parameter int ENGINES = 4,
+  parameter int XBAR_DROP_BITS = (ENGINES < 4) ? 8 : 4
+) (
   input  logic               clk,
   input  logic               rst,
 
@@ -30,7 +33,7 @@ module lpm_cfg_regs #(parameter int ENGINES = 4) (
   input  logic [ENGINES-1:0] step_events,
   input  logic [ENGINES-1:0] park_events,
   input  logic [ENGINES-1:0] drop_events,
-  input  logic [3:0]         xbar_drop_events
+  input  logic [XBAR_DROP_BITS-1:0] xbar_drop_events
 );
 
   logic [7:0]  revision;
@@ -57,7 +60,7 @@ module lpm_cfg_regs #(parameter int ENGINES = 4) (
   logic        result_seen;
   logic [ENGINES-1:0] steps_seen;
   logic [ENGINES-1:0] parks_seen;
-  logic [ENGINES+3:0] drops_seen;
+  logic [ENGINES+XBAR_DROP_BITS-1:0] drops_seen;
   logic [2:0]  step_sum;
   logic [2:0]  park_sum;
   logic [3:0]  drop_sum;
@@ -215,7 +218,7 @@ module lpm_cfg_regs #(parameter int ENGINES = 4) (
       step_sum = step_sum + 3'(steps_seen[e]);
       park_sum = park_sum + 3'(parks_seen[e]);
     end
-    for (int i = 0; i < ENGINES + 4; i++) begin
+    for (int i = 0; i < ENGINES + XBAR_DROP_BITS; i++) begin
       drop_sum = drop_sum + 4'(drops_seen[i]);
     end
   end

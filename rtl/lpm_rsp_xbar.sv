@@ -1,5 +1,8 @@
 // Response crossbar that steers node responses from the four channels to the walk engines.
-module lpm_rsp_xbar #(parameter int ENGINES = 4) (
+module lpm_rsp_xbar #(
+  parameter int ENGINES = 4,
+  parameter int DROP_BITS = (ENGINES < 4) ? 8 : 4
+) (
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      rst_port,
@@ -13,7 +16,7 @@ module lpm_rsp_xbar #(parameter int ENGINES = 4) (
   output logic [ENGINES-1:0][6:0]   eng_context,
   output logic [ENGINES-1:0][310:0] eng_node,
   input  logic [ENGINES-1:0]        eng_ready,        // registered in the engine
-  output logic [3:0]                drop_events,      // per channel: response of the other epoch, or with engine >= ENGINES, dropped
+  output logic [DROP_BITS-1:0]      drop_events,      // per channel: other epoch, then engine >= ENGINES if fewer than four
   output logic [3:0]                ch_rsp_taken      // per channel: response taken in the cycle before
 );
 
@@ -137,8 +140,9 @@ module lpm_rsp_xbar #(parameter int ENGINES = 4) (
     assign pop[c] = drop[c] | (|grant_by_channel[c]);
   end
 
-  // With four engines every engine number exists, so only the epoch drops are counted, in the cycle
-  // in which the response is taken.
+  // An epoch drop is counted in the cycle in which the response is taken, and a drop by engine number two
+  // cycles later, so the two kinds keep separate bits to avoid losing one when they meet on a channel. With
+  // four engines every engine number exists, and only the epoch drops are counted.
   if (ENGINES < 4) begin : g_drop_events
     logic [3:0] drop_q;
 
@@ -150,7 +154,7 @@ module lpm_rsp_xbar #(parameter int ENGINES = 4) (
       end
     end
 
-    assign drop_events = drop_q | stale;
+    assign drop_events = {drop_q, stale};
   end else begin : g_stale_events
     assign drop_events = stale;
   end
