@@ -186,21 +186,22 @@ module lpm_engine #(parameter int ENGINE = 0) (
 
   // ISSUE SLOT
   // A continuing step always owns the slot. A new lookup takes it only when it can also load the request register,
-  // and never while a context is parked, so parked contexts go first.
+  // and never while a context is parked or read back, so parked contexts go first.
   logic       request_free;
+  logic       slot_free;
   logic       step_retire;
   logic       step_park;
   logic       readback_valid;
+  logic       readback_held;
   logic [6:0] readback_context;
-  logic       readback_repark;
   logic       new_start;
 
   assign request_free = !req_valid || req_ready;
   assign step_write = step_done && step_continue;
   assign step_retire = step_done && !step_continue;
   assign step_park = step_write && !request_free;
-  assign readback_repark = readback_valid && !request_free;
-  assign new_start = (queue_count != 2'd0) && !step_write && !readback_valid && !parked_any && request_free;
+  assign slot_free = !step_write && request_free;
+  assign new_start = (queue_count != 2'd0) && !readback_valid && !readback_held && !parked_any && slot_free;
 
   // CONTEXT MEMORY WRITE
   // Every continuing step writes its child index into the spare bits of both rows, so a parked context needs no
@@ -272,17 +273,25 @@ module lpm_engine #(parameter int ENGINE = 0) (
   );
 
   // PARKED READ-BACK
-  // The launch waits for a cycle without a response and without a continuing step one cycle ahead, so the row arrives
-  // when only the read-back can claim the request register. The parked bit is cleared at launch and set again if the
-  // register is still occupied when the row arrives. The row was written at least one edge before the launch.
+  // A read-back takes the read ports in any cycle without a response. Its row issues at once when the slot is free,
+  // or else waits in the held register for the first cycle with no continuing step and a free request register. At
+  // full rate a gap in the responses reaches cycle 5 three cycles after the row arrives, so the wait lets one gap bring
+  // a context back. A launch needs the held register free for its row. The parked bit is cleared at launch, and the
+  // row was written at least one edge before the launch.
+  logic [27:0] readback_node;
+  logic [27:0] held_node;
+
   assign parked_lowest = lowest_index(parked);
-  assign readback_launch = parked_any && !rsp_valid && !(stage4_valid && stage4_continue) && request_free;
+  assign readback_launch = parked_any && !rsp_valid && !readback_held && (!readback_valid || slot_free);
+  assign readback_node = {state_row[STATE_CHILD_HIGH_LSB +: 14], key_row[KEY_CHILD_LOW_LSB +: 14]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       readback_valid <= 1'b0;
+      readback_held <= 1'b0;
     end else begin
       readback_valid <= readback_launch;
+      readback_held <= (readback_valid || readback_held) && !slot_free;
     end
   end
 
@@ -292,6 +301,19 @@ module lpm_engine #(parameter int ENGINE = 0) (
     end
   end
 
+  logic held_clock;
+
+  lpm_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (readback_valid),
+    .test_enable (scan_en),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_node <= readback_node;
+  end
+
   // REQUEST REGISTER
   logic        request_load;
   logic [27:0] request_node;
@@ -299,14 +321,17 @@ module lpm_engine #(parameter int ENGINE = 0) (
   logic [32:0] request_index;
   logic [1:0]  request_channel;
 
-  assign request_load = (step_write || readback_valid || new_start) && request_free;
+  assign request_load = (step_write || readback_valid || readback_held || new_start) && request_free;
 
   always_comb begin
     if (step_write) begin
       request_node = step_child;
       request_context = step_context;
+    end else if (readback_held) begin
+      request_node = held_node;
+      request_context = readback_context;
     end else if (readback_valid) begin
-      request_node = {state_row[STATE_CHILD_HIGH_LSB +: 14], key_row[KEY_CHILD_LOW_LSB +: 14]};
+      request_node = readback_node;
       request_context = readback_context;
     end else begin
       request_node = queue_head.node;
@@ -352,8 +377,7 @@ module lpm_engine #(parameter int ENGINE = 0) (
   assign busy_clear = step_retire ? (128'd1 << step_context) : 128'd0;
   assign waiting_set = (req_valid && req_ready) ? (128'd1 << req_context) : 128'd0;
   assign waiting_clear = step_valid ? (128'd1 << response_context) : 128'd0;
-  assign parked_set = (step_park ? (128'd1 << step_context) : 128'd0)
-                    | (readback_repark ? (128'd1 << readback_context) : 128'd0);
+  assign parked_set = step_park ? (128'd1 << step_context) : 128'd0;
   assign parked_clear = readback_launch ? (128'd1 << parked_lowest) : 128'd0;
 
   // Each map is clocked only in a cycle that can set or clear one of its bits, or in reset. The
@@ -378,7 +402,7 @@ module lpm_engine #(parameter int ENGINE = 0) (
 
   lpm_clock_gate u_parked_gate (
     .clk         (clk),
-    .enable      (rst || step_park || readback_repark || readback_launch),
+    .enable      (rst || step_park || readback_launch),
     .test_enable (scan_en),
     .gated_clk   (parked_clock)
   );
