@@ -31,6 +31,7 @@ module lpm_intake #(parameter int ENGINES = 4) (
   // WALK ENGINES
   output logic [ENGINES-1:0]  new_valid,
   input  logic [ENGINES-1:0]  new_ready,
+  input  logic [ENGINES-1:0]  new_held,
   output logic [49:0]         new_key,
   output logic                new_family,
   output logic [15:0]         new_tag,
@@ -44,6 +45,7 @@ module lpm_intake #(parameter int ENGINES = 4) (
 );
 
   localparam int DRAIN_LAST = lpm_pkg::DRAIN_CYCLES - 1;
+  localparam int FULL_BITS = 7;
 
   logic [1:0]  skid_valid;
   logic        skid_write;           // entry that the next lookup fills
@@ -323,18 +325,41 @@ module lpm_intake #(parameter int ENGINES = 4) (
   assign out_engine = queue_engine[queue_read];
 
   // ENGINE CHOICE
+  // A walk goes to another engine only once its home engine has been unable to take one for 2**(FULL_BITS-1) cycles
+  // in a row with no context parked. A walk moved earlier, while the home engine waits for its parked contexts or the
+  // retirements of a busy loop, shares the home channel, leaves request registers occupied and parks more. The home
+  // engine takes walks again without help, because its own walks finish and bring its parked contexts back.
+  logic [ENGINES-1:0] spill_open;
+  logic               home_open;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_full
+    logic [FULL_BITS-1:0] full_count;
+
+    always_ff @(posedge clk) begin
+      if (rst || new_ready[e] || new_held[e]) begin
+        full_count <= '0;
+      end else if (!full_count[FULL_BITS-1]) begin
+        full_count <= full_count + 1'b1;
+      end
+    end
+
+    assign spill_open[e] = full_count[FULL_BITS-1];
+  end
+
+  assign home_open = spill_open[out_engine];
+
   always_comb begin
     grant = '0;
     granted = 1'b0;
     for (int engine = 0; engine < ENGINES; engine++) begin
-      if (!granted && engine >= int'(out_engine) && new_ready[engine]) begin
+      if (!granted && engine >= int'(out_engine) && new_ready[engine] && (engine == int'(out_engine) || home_open)) begin
         grant[engine] = 1'b1;
         granted = 1'b1;
       end
     end
 
     for (int engine = 0; engine < ENGINES; engine++) begin
-      if (!granted && engine < int'(out_engine) && new_ready[engine]) begin
+      if (!granted && engine < int'(out_engine) && new_ready[engine] && home_open) begin
         grant[engine] = 1'b1;
         granted = 1'b1;
       end
