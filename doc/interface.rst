@@ -2,7 +2,7 @@
 Housefly-LPM interfaces
 =======================
 
-This note gives every port and register of ``housefly_lpm`` and what is seen at them, fully enough to verify the block from. It describes release 1.2 and names release 1.1 (commit 52a3db8) where that differs. Formats of the root entry, node, request and tag are in :doc:`spec`. Every port is on ``clk_core`` except the control port (``cfg_*``), which is on ``clk_cfg``.
+This note gives every port and register of ``housefly_lpm`` and what is seen at them, fully enough to verify the block from. It describes release 1.3 and names release 1.1 (commit 52a3db8) or release 1.2 (commit 25e3d49) where that differs. Formats of the root entry, node, request and tag are in :doc:`spec`. Every port is on ``clk_core`` except the control port (``cfg_*``), which is on ``clk_cfg``.
 
 Ports
 =====
@@ -78,7 +78,24 @@ address             name                   access  reset           description
 0x1800 to 0x1FFF    ``ROOT_V6[i]``         RW      not reset       IPv6 root entry ``i``
 ==================  =====================  ======  ==============  ===========================================
 
-Unused bits of a register read as zero. Counters are 32 bits, wrap, are cleared only by the ``clk_core`` reset and are not cleared on read. A root entry reads back bits [31:0] as written.
+Unused bits of a register read as zero. Counters are 32 bits, wrap, are cleared only by the ``clk_core`` reset and are not cleared on read. A root entry reads back bits [31:0] as written. ``INTERLEAVE`` is written only while no lookup is in flight.
+
+A counter trails the port transfer that it counts. A transfer in cycle n shows in the counter from cycle n + k:
+
+===============  ==========================================================  ===
+counter          transfer counted                                            k
+===============  ==========================================================  ===
+``LOOKUPS``      lookup                                                      3
+``RESULTS``      result                                                      3
+``STEPS``        response that a step takes                                  6
+``DROPPED``      response whose tag bit 9 differs from the epoch             3
+``DROPPED``      response for an idle or queued context                      6
+``DROPPED``      response with an engine number of ``ENGINES`` or more       5
+                 (``ENGINES`` below 4)
+``PARKED``       response whose step parks                                   9
+===============  ==========================================================  ===
+
+The figures for a response that reaches an engine (``STEPS``, ``PARKED`` and a drop for an idle or queued context) hold when the crossbar passes it on in the cycle after the transfer. A response that waits in the crossbar is counted later by the cycles that it waits. A read returns the count of one ``clk_core`` cycle within the access, between the rise of ``cfg_req`` and the rise of ``cfg_ack``.
 
 ``REVISION`` reads 0x13 in release 1.3 and 0x12 in release 1.2, whatever reset came before. Releases 1.0 and 1.1 have no ``REVISION`` register and read zero at 0x0004, as at any unlisted address.
 
@@ -92,9 +109,12 @@ root write against lookups                  a lookup accepted after ``cfg_ack`` 
                                             One accepted before may see either entry. The access takes the
                                             root memory for one cycle and the intake waits that cycle.
 root read against lookups                   as for a write. The read returns the entry as last written.
+``DEFAULT_V4`` or ``DEFAULT_V6`` write      as for a root write against lookups, without the intake
+                                            stall.
 two lookups with one tag                    each gets its own result. Their order is free.
 lookups in general                          results leave in any order.
 responses out of order                      allowed on every channel. Each is steered by its tag.
+                                            A response may come back on any channel.
 two channels answering one engine           the engine takes one response a cycle, channels in round-robin
                                             order. The other waits in its skid.
 two engines requesting one channel          the channel takes one request a cycle, engines in round-robin
@@ -130,10 +150,12 @@ path                                            cycles
 ==============================================  ===========
 node response at the pins to its request        7 (limit 8)
 ``pt_in`` to ``pt_out``                         exactly 2
-``clk_core`` reset end to ``lkp_ready``         256 or more
-last drain-window response to ``lkp_ready``     258
+``rst_core_n`` rising to ``lkp_ready``          259, with no response in the window
+last drain-window response to ``lkp_ready``     259
 ``chN_rsp_ready`` low in a row, drain window    at most 3
 ==============================================  ===========
+
+Cycles from ``rst_core_n`` count from the ``clk_core`` cycle whose closing edge first samples it high. A response transfer at most 256 cycles after ``rst_core_n`` rises, or after the previous response transfer, restarts the window, and one 257 or more after does not.
 
 The bound on ``chN_rsp_ready`` in the drain window follows from the crossbar and holds whatever the tags of the responses:
 
@@ -141,11 +163,14 @@ The bound on ``chN_rsp_ready`` in the drain window follows from the crossbar and
 * Each engine grants the channels whose skid heads carry its number in round-robin order, so a head is taken at the latest in its fourth cycle at the head of its skid.
 * ``chN_rsp_ready`` is low while the second skid entry holds a current response, from the cycle after that entry fills, which is no earlier than the cycle after the head arrived, up to the cycle in which that head is taken. A response of the other epoch never holds it low (release 1.2: for one cycle when it landed in the second entry).
 
+Outside the drain window, ``chN_rsp_ready`` also falls while the engine named by the head response has no room for a result, with no bound.
+
 Integration notes
 =================
 
+* The fabric answers only a request that it has taken. A response that names a context whose request is offered at the pins but not yet taken would be used as that context's answer, because the waiting bit is set when the request leaves the engine.
 * The fabric must return every tag with bits [9:0] unchanged. Bits [15:10] are ignored. A response whose bit 9 was changed is dropped and its lookup never gives a result.
 * The fabric must never deliver a response that it owes across two ``clk_core`` resets, each of which followed a request transfer. Such a response carries the current epoch again and may reach a context that a new lookup has taken, and that lookup then returns a wrong result with nothing counted. Responses owed across one reset, or across resets with no request transfer between them, are dropped and counted whenever they come.
-* Release 1.1 has no epoch, and its fabric rule is stricter. In the drain window after a ``clk_core`` reset, the fabric must deliver every response that it owes for requests accepted before the reset with no gap of 256 cycles or more between response transfers, counted over all channels and from the end of the reset. A later response may reach a context that a new lookup has taken. A fabric that keeps such a response offered meets the rule, because the channels go on taking responses in the window. A fabric that keeps this rule also keeps the release 1.2 one, because no request leaves after a reset before its drain window has ended.
+* Release 1.1 has no epoch, and its fabric rule is stricter. In the drain window after a ``clk_core`` reset, the fabric must deliver every response that it owes for requests accepted before the reset while the window is open. A response transfer at most 256 cycles after ``rst_core_n`` rises, or after the previous response transfer, restarts the window, and one 257 or more after does not. A later response may reach a context that a new lookup has taken. A fabric that keeps such a response offered meets the rule, because the channels go on taking responses in the window. A fabric that keeps this rule also keeps the release 1.2 one, because no request leaves after a reset before its drain window has ended.
 * Each reset pin must be held low for at least four cycles of its clock.
 * Root memory contents are not reset. Every root entry that a lookup can reach must be written first.
