@@ -111,11 +111,11 @@ state       62:49      parked child node index, bits [27:14]
 state       63         unused, written as zero
 ==========  =========  ===============================================
 
-A walk whose first node is on channel ``c`` goes to engine ``c mod ENGINES`` when that engine can take it. Otherwise it goes to the next engine, in round-robin order, that can. An engine can take a lookup when it has a free context that is not yet promised to a queued lookup and its two-entry lookup queue has room.
+A walk whose first node is on channel ``c`` goes to engine ``c mod ENGINES`` when that engine can take it. Otherwise it goes to the first engine after it, in cyclic order, that can. An engine can take a lookup when it has a free context that is not yet promised to a queued lookup and its two-entry lookup queue has room.
 
 Each engine has one issue slot a cycle. The slot either writes back the state of a step that continues, or writes the initial rows of a new lookup from the queue. A step that retires leaves the slot free, and a new lookup can take it without a bubble.
 
-Every write of a continuing context stores the child node index in the spare bits of both rows, through the write masks. When the request register of the engine is occupied, the context is marked parked instead of issuing. Parked contexts are read back and issued, lowest context first, in cycles when the request register is free and no response needs the read ports. While any context of an engine is parked, no new lookup takes the issue slot of that engine, even in cycles when responses hold the read ports. A step therefore never waits for a request to leave, and responses are always taken whatever the fabric does with its request readies.
+Every write of a continuing context stores the child node index in the spare bits of both rows, through the write masks. When the request register of the engine is occupied, the context is marked parked instead of issuing. Up to three requests of an engine wait for a closed channel (request register, arbiter skid and channel output register) before its continuing steps park. ``PARKED`` counts each park. Parked contexts are read back and issued, lowest context first, in cycles when the request register is free and no response needs the read ports. While any context of an engine is parked, no new lookup takes the issue slot of that engine, even in cycles when responses hold the read ports. A step therefore never waits for a request to leave, and responses are always taken whatever the fabric does with its request readies.
 
 Each engine keeps a busy bit, a waiting bit and a parked bit for each context. The waiting bit is set when the request leaves the engine and cleared when its response is taken.
 
@@ -144,7 +144,7 @@ A stream that stays inside one subtree gets one step a cycle with a coarse inter
 Control port
 ============
 
-The control port runs on ``clk_cfg`` with a four-phase handshake. The host drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and then raises ``cfg_req``. It holds them stable until it has seen ``cfg_ack`` high and dropped ``cfg_req``. The block raises ``cfg_ack`` once the access is done, with ``cfg_rdata`` valid for a read, and drops it after ``cfg_req`` falls. The host raises ``cfg_req`` again only after ``cfg_ack`` is low. The registers are listed in :doc:`interface`.
+The control port runs on ``clk_cfg`` with a four-phase handshake. The host drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` no later than the ``clk_cfg`` cycle in which it raises ``cfg_req``. It holds them stable until it has seen ``cfg_ack`` high and dropped ``cfg_req``. The block raises ``cfg_ack`` once the access is done, with ``cfg_rdata`` valid for a read, and drops it after ``cfg_req`` falls. The host raises ``cfg_req`` again only after ``cfg_ack`` is low. The registers are listed in :doc:`interface`.
 
 A root access takes the single port of the root memory for one cycle, and the intake waits that cycle. A lookup accepted after ``cfg_ack`` rises for a root write sees the new entry. A lookup accepted before it may see the old entry or the new one. Root memory contents are not reset.
 
@@ -160,18 +160,18 @@ clock                   period       domain
 ``clk_cfg``             5.0 ns       ``lpm_cfg_port``, asynchronous to ``clk_core``
 ======================  ===========  ======================================================
 
-Every crossing is a two-flop ``lpm_sync`` on the four-phase request and acknowledge. The address, write data and read data are held stable while the other side samples them.
+Every crossing is a two-flop ``lpm_sync`` on the four-phase request and acknowledge. The address, write data and read data are held stable while the other side samples them. The control port works at any ratio of the two clock periods. ``clk_cfg`` may stop while no control transfer is open.
 
 Each reset pin (``rst_core_n``, ``rst_cfg_n``, active low and asynchronous at the pin) passes a three-stage synchronizer (``lpm_reset_sync``) in its own domain. Its outputs are synchronous resets, because the scan flops of the library have no asynchronous reset. The pin must be held low for at least four cycles of its clock. Port-facing registers are reset while stage 2 or stage 3 is asserted, and the rest while stage 3 is asserted. A port therefore closes one cycle before the logic behind it enters reset, and it opens no earlier than the logic leaves it.
 
-While a domain is in reset, no port of that domain accepts a transfer: ``lkp_ready``, ``chN_rsp_ready`` and ``cfg_ack`` are low, and ``res_valid``, ``chN_req_valid`` and ``pt_out_ctrl`` are low.
+While a domain is in reset, from the third edge of its clock with its reset pin low, no port of that domain accepts a transfer: ``lkp_ready``, ``chN_rsp_ready`` and ``cfg_ack`` are low, and ``res_valid``, ``chN_req_valid`` and ``pt_out_ctrl`` are low.
 
 Reset of ``clk_core`` alone
 ---------------------------
 
 Every context is freed and every lookup in flight is lost. Registers return to their reset values and counters to zero, except the epoch and the sent flag, which have no reset. Root memory keeps its contents.
 
-A drain window follows, and ``lkp_ready`` stays low until it ends. The window ends once 256 cycles have passed without a response transfer on any channel, counted from the end of the reset, and every response transfer starts the count again. With no response it lasts 256 cycles. The channels keep taking responses at their normal rate, at most one a cycle for each engine, so ``chN_rsp_ready`` can fall when several channels answer one engine, for no more cycles in a row than the bound given with the latencies in :doc:`interface`. Every response in the window finds no waiting context and is dropped and counted.
+A drain window follows, and ``lkp_ready`` stays low until it ends. A response transfer at most 256 cycles after ``rst_core_n`` rises, or after the previous response transfer, restarts the window, and one 257 or more after does not. The cycles from ``rst_core_n`` to ``lkp_ready`` are given with the latencies in :doc:`interface`. The channels keep taking responses at their normal rate, at most one a cycle for each engine, so ``chN_rsp_ready`` can fall when several channels answer one engine, for no more cycles in a row than the bound given with the latencies in :doc:`interface`. Every response in the window finds no waiting context and is dropped and counted.
 
 The count starts again on each response because a channel takes at most one response a cycle. With a coarse interleave, all four engines can have every context waiting on channel 0, and those 512 responses need at least 512 cycles after the reset, twice a fixed window of 256.
 
@@ -182,7 +182,7 @@ A control transfer that is waiting when the reset ends is carried out then. The 
 Reset of ``clk_cfg`` alone
 --------------------------
 
-The transfer on the control port is abandoned and ``cfg_ack`` falls. The core side finishes an access that it has started. The handshake starts clean once both the request and the acknowledge are low. Lookups, walks and results go on, and the epoch and the sent flag keep their values.
+The transfer on the control port is abandoned and ``cfg_ack`` falls. The core side finishes an access that it has started. A request that is still high when the reset ends is served as a new transfer. Lookups, walks and results go on, and the epoch and the sent flag keep their values.
 
 Reset epoch
 -----------
@@ -194,7 +194,7 @@ The epoch marks each node request with the ``clk_core`` reset interval in which 
 
 The epoch toggles in the first cycle in which stage 3 of the core reset synchronizer is asserted, and only when the sent flag is set. The toggle clears the sent flag. The request ports closed a cycle earlier, with stage 2, so every request that left before the reset carries the old epoch and none leaves with it afterwards. A reset with no request transfer since the last toggle leaves the epoch alone. Two resets with no request between them, such as a second reset inside the drain window, therefore leave the epoch where the first one put it.
 
-The crossbar compares ``chN_rsp_tag[9]`` with the epoch as a response is taken. A response of the other epoch is taken like any other, but its skid entry is written with the valid bit clear, so it never holds ``chN_rsp_ready`` low. In release 1.2 such a response that landed in the skid's second entry held ``chN_rsp_ready`` low for one cycle, as a current one does. It is counted in ``DROPPED`` from the cycle in which it is taken, whatever its engine and context fields, and no engine sees it. The engine requests, the grant and the engine registers work as in release 1.1.
+The crossbar compares ``chN_rsp_tag[9]`` with the epoch as a response is taken. A response of the other epoch is taken like any other, but its skid entry is written with the valid bit clear, so it never holds ``chN_rsp_ready`` low. In release 1.2 such a response that landed in the skid's second entry held ``chN_rsp_ready`` low for one cycle, as a current one does. It is counted in ``DROPPED`` whatever its engine and context fields, and no engine sees it. The engine requests, the grant and the engine registers work as in release 1.1.
 
 A response carries the epoch of its request, so it is dropped after an odd number of toggles and passes the epoch check after an even number. A response from before the last reset that followed a request transfer is thus dropped whenever it comes. Only a response owed across two such resets can reach a context again, and the integration notes in :doc:`interface` give the rule that the fabric keeps for it.
 
