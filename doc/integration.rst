@@ -208,6 +208,9 @@ registers           reset values, counters at zero, root         core registers,
                     toggle.
 ==================  ===========================================  =================================
 
+After power-up, every output of a domain is arbitrary until the third edge of its clock with its
+reset pin low, and the neighbours ignore them until then.
+
 A port closes once the reset has passed the second synchronizer stage, a cycle before the logic
 behind it enters reset. A transfer taken before that belongs to the traffic that the reset loses.
 After the reset, a port opens no earlier than the logic leaves reset, so a transfer offered in the
@@ -218,9 +221,9 @@ first cycle after a reset ends simply waits for its ready. The rules are in :doc
 * The fabric must return tag bit 9 unchanged, and it must never deliver a response that it owes
   across two ``rst_core_n`` resets that each followed a request transfer, as :doc:`interface`
   states in *Integration notes*. A response owed across one such reset is dropped and counted
-  whenever it comes. ``lkp_ready`` rises 256 cycles or more after the reset ends. Release 1.1
-  needs the stricter rule given there, in which the fabric answers every request that it owes from
-  before the reset without a gap of 256 cycles.
+  whenever it comes. ``lkp_ready`` rises 259 cycles or more after ``rst_core_n`` rises. Release
+  1.1 needs the stricter rule given there, in which the fabric answers every request that it owes
+  from before the reset while the drain window is open.
 * A control request held high through either reset, or raised in the first ``clk_cfg`` cycle after
   ``rst_cfg_n`` rises, is served (testbench runs ``reset_core`` and ``reset_cfg``). A write cut by
   ``rst_cfg_n`` may or may not have been done, and the host repeats it. Register accesses are
