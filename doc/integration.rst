@@ -74,8 +74,8 @@ resized, the filler cells stay, and only the masks V1, M2, V2, M3, V3 and M4 dif
 commit (25e3d49), and ``make release-1-2-signoff`` and ``make release-1-2-handoff`` sign it off and
 hand it off again. The release 1.3 figures below come from ``make signoff`` on a clean checkout of
 commit b9014b8, whose sign-off run passed every check but two goals that count cells by their
-connections (record *Release 1.3*), so release 1.3 is not signed off yet. The chip sees these
-changes:
+connections (record *Release 1.3*). Those two stand in the pending list as faults of the sign-off
+command, so the verdict of release 1.3 is SIGNOFF OPEN. The chip sees these changes:
 
 - ``chN_rsp_ready`` now comes from two registers through gates instead of straight from a register.
   It is high when the port-open register is set and the crossbar skid's second entry holds no

@@ -53,9 +53,11 @@ ran beside it at 4 threads each, on the same build and each with its own output 
   of ``REVISION`` bit 0, which joined the bit's net, counts as added and its tie-low, left open, as
   removed. The [frozen] items placement and base_layers, which compare every cell and every filler
   with its place in release 1.2, found 0 changes, and the two DEFs hold the same 175,447 instances
-  line for line. The configuration now leaves out those two goals and says why; base_layers and
-  placement stand for the target. Every other goal passed on this run. The whole run on the changed
-  configuration has not been made yet.
+  line for line. Both goals stay in the configuration with a bound of 0, and ``signoff/pending``
+  lists each as a fault of the command (a row whose reason starts with ``tool:``), with
+  base_layers and placement standing in, so the verdict of release 1.3 is SIGNOFF OPEN until those
+  rows go. Every other goal passed on this run. No sign-off run has been made with the pending
+  rows, and the release run has not been made.
 - The hand-off views of the release 1.3 layout (11 minutes at 4 threads, by the command that ``make
   handoff`` runs, written into ``build/ready/handoff``): every read-back clean, 282 cells in the GDS
   and nothing above M7, all 3,707 pins equal release 1.0's, all 929 M4 and 1,546 M5 pins open, 14 M6
