@@ -185,6 +185,20 @@ module lpm_engine #(parameter int ENGINE = 0) (
     .out_result      (step_result)
   );
 
+  // IPV4 START PHASE
+  // An IPv4 lookup starts only in every third cycle, at a different phase in neighbouring engines. Its three-step walk
+  // then retires in a cycle of the same phase whatever the loop latency, so after a stall the free slots return to
+  // the one-in-three spacing of the lookups that the intake hands each of three engines at one lookup a cycle.
+  logic [2:0] phase_ring;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase_ring <= 3'b001 << (ENGINE % 3);
+    end else begin
+      phase_ring <= {phase_ring[1:0], phase_ring[2]};
+    end
+  end
+
   // ISSUE SLOT
   // A continuing step always owns the slot. A new lookup takes it only when it can also load the request register,
   // and never while a context is parked or read back, so parked contexts go first.
@@ -202,7 +216,8 @@ module lpm_engine #(parameter int ENGINE = 0) (
   assign step_retire = step_done && !step_continue;
   assign step_park = step_write && !request_free;
   assign slot_free = !step_write && request_free;
-  assign new_start = (queue_count != 2'd0) && !readback_valid && !readback_held && !parked_any && slot_free;
+  assign new_start = (queue_count != 2'd0) && !readback_valid && !readback_held && !parked_any && slot_free
+                   && (queue_head.family || phase_ring[0]);
 
   // CONTEXT MEMORY WRITE
   // Every continuing step writes its child index into the spare bits of both rows, so a parked context needs no
