@@ -102,7 +102,6 @@ module housefly_lpm #(parameter int ENGINES = 4) (
 
   logic [ENGINES-1:0]         new_valid;
   logic [ENGINES-1:0]         new_ready;
-  logic [ENGINES-1:0]         new_held;
   logic [49:0]                new_key;
   logic                       new_family;
   logic [15:0]                new_tag;
@@ -199,7 +198,6 @@ module housefly_lpm #(parameter int ENGINES = 4) (
     .ch_rsp_taken (ch_rsp_taken),
     .new_valid    (new_valid),
     .new_ready    (new_ready),
-    .new_held     (new_held),
     .new_key      (new_key),
     .new_family   (new_family),
     .new_tag      (new_tag),
@@ -237,7 +235,6 @@ module housefly_lpm #(parameter int ENGINES = 4) (
       .default_v6  (default_v6),
       .new_valid   (new_valid[e]),
       .new_ready   (new_ready[e]),
-      .new_held    (new_held[e]),
       .new_key     (new_key),
       .new_family  (new_family),
       .new_tag     (new_tag),

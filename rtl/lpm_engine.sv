@@ -8,7 +8,6 @@ module lpm_engine #(parameter int ENGINE = 0) (
   input  logic [27:0]  default_v6,
   input  logic         new_valid,
   output logic         new_ready,
-  output logic         new_held,       // contexts parked or read back, so no lookup starts
   input  logic [49:0]  new_key,
   input  logic         new_family,
   input  logic [15:0]  new_tag,
@@ -509,14 +508,6 @@ module lpm_engine #(parameter int ENGINE = 0) (
       queue_count <= queue_count_next;
       free_count <= free_count_next;
       new_ready <= (queue_count_next != 2'd2) && (free_count_next != 8'd0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      new_held <= 1'b0;
-    end else begin
-      new_held <= parked_any || readback_valid || readback_held;
     end
   end
 

@@ -31,7 +31,6 @@ module lpm_intake #(parameter int ENGINES = 4) (
   // WALK ENGINES
   output logic [ENGINES-1:0]  new_valid,
   input  logic [ENGINES-1:0]  new_ready,
-  input  logic [ENGINES-1:0]  new_held,
   output logic [49:0]         new_key,
   output logic                new_family,
   output logic [15:0]         new_tag,
@@ -45,7 +44,8 @@ module lpm_intake #(parameter int ENGINES = 4) (
 );
 
   localparam int DRAIN_LAST = lpm_pkg::DRAIN_CYCLES - 1;
-  localparam int FULL_BITS = 7;
+  localparam int SPILL_CYCLES = 40;
+  localparam int FULL_BITS = 6;
 
   logic [1:0]  skid_valid;
   logic        skid_write;           // entry that the next lookup fills
@@ -325,25 +325,28 @@ module lpm_intake #(parameter int ENGINES = 4) (
   assign out_engine = queue_engine[queue_read];
 
   // ENGINE CHOICE
-  // A walk goes to another engine only once its home engine has been unable to take one for 2**(FULL_BITS-1) cycles
-  // in a row with no context parked. A walk moved earlier, while the home engine waits for its parked contexts or the
-  // retirements of a busy loop, shares the home channel, leaves request registers occupied and parks more. The home
-  // engine takes walks again without help, because its own walks finish and bring its parked contexts back.
+  // A walk goes to another engine only after its home engine has refused walks for SPILL_CYCLES cycles in a row. A walk
+  // moved sooner, while the home engine waits for contexts parked by a request stall, shares the home channel and parks
+  // more walks, and at the full rate the engines do not recover. Parks do not restart the count, to keep walks moving
+  // when a single subtree or a fine interleave parks often.
   logic [ENGINES-1:0] spill_open;
   logic               home_open;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_full
     logic [FULL_BITS-1:0] full_count;
+    logic                 full_long;
 
     always_ff @(posedge clk) begin
-      if (rst || new_ready[e] || new_held[e]) begin
+      if (rst || new_ready[e]) begin
         full_count <= '0;
-      end else if (!full_count[FULL_BITS-1]) begin
+        full_long <= 1'b0;
+      end else if (!full_long) begin
         full_count <= full_count + 1'b1;
+        full_long <= full_count == FULL_BITS'(SPILL_CYCLES - 1);
       end
     end
 
-    assign spill_open[e] = full_count[FULL_BITS-1];
+    assign spill_open[e] = full_long;
   end
 
   assign home_open = spill_open[out_engine];
