@@ -111,11 +111,11 @@ state       62:49      parked child node index, bits [27:14]
 state       63         unused, written as zero
 ==========  =========  ===============================================
 
-A walk whose first node is on channel ``c`` goes to engine ``c mod ENGINES`` when that engine can take it. Otherwise it goes to the first engine after it, in cyclic order, that can. An engine can take a lookup when it has a free context that is not yet promised to a queued lookup and its two-entry lookup queue has room.
+A walk whose first node is on channel ``c`` goes to engine ``c mod ENGINES``, its home engine. Only once the home engine has been unable to take a lookup for 40 cycles in a row does the walk go to the first engine after it, in cyclic order, that can. An engine can take a lookup when it has a free context that is not yet promised to a queued lookup and its two-entry lookup queue has room.
 
-Each engine has one issue slot a cycle. The slot either writes back the state of a step that continues, or writes the initial rows of a new lookup from the queue. A step that retires leaves the slot free, and a new lookup can take it without a bubble.
+Each engine has one issue slot a cycle. The slot either writes back the state of a step that continues, or writes the initial rows of a new lookup from the queue. A step that retires leaves the slot free, and an IPv6 lookup can take it without a bubble. An IPv4 lookup takes the slot only in the cycles n after the ``clk_core`` reset with (n + e) mod 3 = 0, where e is the engine number, so that its three-step walk retires in a cycle of the same phase whatever the loop latency.
 
-Every write of a continuing context stores the child node index in the spare bits of both rows, through the write masks. When the request register of the engine is occupied, the context is marked parked instead of issuing. Up to three requests of an engine wait for a closed channel (request register, arbiter skid and channel output register) before its continuing steps park. ``PARKED`` counts each park. Parked contexts are read back and issued, lowest context first, in cycles when the request register is free and no response needs the read ports. While any context of an engine is parked, no new lookup takes the issue slot of that engine, even in cycles when responses hold the read ports. A step therefore never waits for a request to leave, and responses are always taken whatever the fabric does with its request readies.
+Every write of a continuing context stores the child node index in the spare bits of both rows, through the write masks. When the request register of the engine is occupied, the context is marked parked instead of issuing. Up to three requests of an engine wait for a closed channel (request register, arbiter skid and channel output register) before its continuing steps park. ``PARKED`` counts each park. Parked contexts are read back, lowest context first, one in each cycle in which no response needs the read ports, and the row read back issues in the first cycle with a free slot, waiting in a held register until then. While any context of an engine is parked or held, no new lookup takes the issue slot of that engine, even in cycles when responses hold the read ports. A step therefore never waits for a request to leave, and responses are always taken whatever the fabric does with its request readies.
 
 Each engine keeps a busy bit, a waiting bit and a parked bit for each context. The waiting bit is set when the request leaves the engine and cleared when its response is taken.
 
@@ -126,7 +126,7 @@ Each engine has three kinds of work: responses, parked contexts and new lookups.
 
 * Responses are always taken. A continuing step owns the issue slot and parks when the request register is occupied, so it never waits.
 * Parked contexts need a cycle without a response. While one is parked, no new lookup starts in the engine, so the walks already in it can only finish, each within eight steps. The responses for the engine then stop and the parked contexts are read back. A parked context therefore waits at most until the other walks of its engine have finished.
-* New lookups wait while a context of their engine is parked or a continuing step holds the slot. Both end for the same reason, because nothing is added to the engine in the meantime. The intake gives lookups to another engine that has room.
+* New lookups wait while a context of their engine is parked or held, while a continuing step holds the slot, or, for IPv4, until a cycle of the engine's phase. These end because nothing is added to the engine in the meantime: its walks finish and leave the slot free, and the phase comes every third cycle. The queue is first in, first out, so its head starts before any later lookup. A walk whose home engine stays full for 40 cycles goes to another engine that has room.
 
 Ranking parked contexts ahead of new lookups only when both want the slot would not be enough. With more contexts circulating than the loop holds, a response needs the read ports in every cycle. If every retiring step handed its slot to a new lookup, which needs no read port, the responses would never run out and a parked context would never be read.
 
@@ -138,6 +138,8 @@ The block sustains ``ENGINES`` node steps a cycle. With ``ENGINES`` = 4 that is 
 * the fabric accepts a request on every channel in every cycle and answers each after a fixed latency (24 cycles in the testbench),
 * coarse interleave, each root subtree on one channel, the subtrees spread evenly over the first ``ENGINES`` channels, and lookups that visit them in turn,
 * IPv6 lookups resolve at /64 after eight steps, and IPv4 lookups after three.
+
+After ``chN_req_ready`` of one channel is low for 1 to 8 cycles under these conditions, the rate is back to ``ENGINES`` node steps a cycle within 2,000 cycles of the end of the stall, at four and at three engines. A stall shows in the rate one loop later, about 30 cycles, since the steps that found their request register occupied have parked and their engine starts no lookup until they are back.
 
 A stream that stays inside one subtree gets one step a cycle with a coarse interleave. The workload run also reports that rate and the rate of random placement with a fine interleave. Neither is a target.
 
@@ -248,6 +250,7 @@ unit                    registers                                clocked in a cy
 ``lpm_engine``          node register                            takes a response
 ``lpm_node_step``       stages 3, 4 and 5                        has a valid step in the stage before
 ``lpm_engine``          request register                         loads a request
+``lpm_engine``          held read-back row                       reads a parked context back
 ``lpm_engine``          busy, waiting and parked maps            can set or clear a bit of that map, or is in reset
 ``lpm_engine``          new-lookup queue head and tail           loads that entry
 ``lpm_engine``          each result buffer entry                 pushes into that entry, or pops with a valid entry above
@@ -326,7 +329,7 @@ Engine ``e`` and intake to result merge: ``valid``, ``index[27:0]``, ``tag[15:0]
 
 Engine to control registers: one-cycle pulses ``step_event``, ``drop_event`` and ``park_event``, and the ``interleave[4:0]`` input.
 
-Crossbar to control registers: ``drop_events[3:0]``, a pulse on a channel for each response that the crossbar drops there. With four engines every dropped response gives exactly one pulse. With fewer, a drop by engine number and an epoch drop on one channel in one cycle give one pulse between them.
+Crossbar to control registers: ``drop_events``, one pulse for each response that the crossbar drops, on a bit of its channel. Epoch drops take bits [3:0]. With fewer than four engines, drops by engine number take bits [7:4], so that the two kinds on one channel in one cycle count as two.
 
 Epoch to crossbar and request arbiter: ``epoch``, the flop output.
 
