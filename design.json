@@ -61,7 +61,7 @@
     "plusargs": [
       "+test=smoke,stall_rate_v4,drop_pair",
       "+test=lookups",
-      "+test=control",
+      "+test=control,ipv4_phase",
       "+test=reset_core,epoch_resets",
       "+test=reset_cfg",
       "+test=reset_read",
