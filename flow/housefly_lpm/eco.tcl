@@ -8,13 +8,15 @@ report_stage_timing eco_start
 
 # REPAIR ROUND
 # Repairs go in between incremental global routes, and the detailed router then mends only the
-# nets that changed. This is the flow's only hold repair. It works at FF with 5 ps in hand, more than
-# the largest gap seen between this extraction's hold slack and sign-off's (4.1 ps, record
-# *Release 1.1*). Setup is repaired to 35 ps in hand. Sign-off reads about 9 ps more than this
-# extraction, and the target is +40 ps, while the final stage read anywhere from +27 to +38 ps without
-# the margin as the netlist changed.
+# nets that changed.
 global_route -start_incremental
-repair_timing -setup -setup_margin 35
+
+# This is the flow's only hold repair. It works at FF with 5 ps in hand, more than the largest gap
+# seen between this extraction's hold slack and sign-off's (4.1 ps, record *Release 1.1*). Setup is
+# repaired to 42 ps in hand. Sign-off reads this extraction's figure on the memory write paths and up
+# to 9 ps more elsewhere, and the target is +40 ps, while the final stage read anywhere from +27 to
+# +38 ps without a margin as the netlist changed.
+repair_timing -setup -setup_margin 42
 repair_timing -hold -hold_margin 5
 detailed_placement
 
