@@ -2,7 +2,7 @@
 Housefly-LPM interfaces
 =======================
 
-This note gives every port and register of ``housefly_lpm`` and what is seen at them, fully enough to verify the block from. It describes release 1.3 and names release 1.1 (commit 52a3db8) or release 1.2 (commit 25e3d49) where that differs. Formats of the root entry, node, request and tag are in :doc:`spec`. Every port is on ``clk_core`` except the control port (``cfg_*``), which is on ``clk_cfg``.
+This note gives every port and register of ``housefly_lpm`` and what is seen at them, fully enough to verify the block from. It describes release 1.4 and names release 1.1 (commit 52a3db8), release 1.2 (commit 25e3d49) or release 1.3 (commit b9014b8) where that differs. Formats of the root entry, node, request and tag are in :doc:`spec`. Every port is on ``clk_core`` except the control port (``cfg_*``), which is on ``clk_cfg``.
 
 Ports
 =====
@@ -67,7 +67,7 @@ address             name                   access  reset           description
 0x0002              ``DEFAULT_V4``         RW      0               bits [27:0]: IPv4 result without a match
 0x0003              ``DEFAULT_V6``         RW      0               bits [27:0]: IPv6 result without a match,
                                                                    also for addresses outside 2000::/3
-0x0004              ``REVISION``           RO      0x13            bits [7:0]: release, major and minor
+0x0004              ``REVISION``           RO      0x14            bits [7:0]: release, major and minor
                                                                    number a nibble each
 0x0010              ``LOOKUPS``            RO      0               lookups accepted
 0x0011              ``RESULTS``            RO      0               results sent
@@ -97,7 +97,7 @@ counter          transfer counted                                            k
 
 The figures for a response that reaches an engine (``STEPS``, ``PARKED`` and a drop for an idle or queued context) hold when the crossbar passes it on in the cycle after the transfer. A response that waits in the crossbar is counted later by the cycles that it waits. A read returns the count of one ``clk_core`` cycle within the access, between the rise of ``cfg_req`` and the rise of ``cfg_ack``.
 
-``REVISION`` reads 0x13 in release 1.3 and 0x12 in release 1.2, whatever reset came before. Releases 1.0 and 1.1 have no ``REVISION`` register and read zero at 0x0004, as at any unlisted address.
+``REVISION`` reads 0x14 in release 1.4, 0x13 in release 1.3 and 0x12 in release 1.2, whatever reset came before. Releases 1.0 and 1.1 have no ``REVISION`` register and read zero at 0x0004, as at any unlisted address.
 
 Where requests meet
 ===================
@@ -120,25 +120,31 @@ two channels answering one engine           the engine takes one response a cycl
 two engines requesting one channel          the channel takes one request a cycle, engines in round-robin
                                             order.
 parked contexts against new lookups         no new lookup starts in an engine while any of its contexts is
-                                            parked. Parked contexts issue lowest context first.
+                                            parked or held. Parked contexts issue lowest context first.
+IPv4 lookup against the engine's phase      it starts only in its engine's phase of every third cycle
+                                            (:doc:`spec`, *Walk engines*), up to two cycles after it
+                                            could otherwise. Release 1.3 starts it at once.
+home engine full                            the walk waits for its home engine until that engine has
+                                            refused lookups for 40 cycles in a row, then goes to the
+                                            first engine after it that can take it. Release 1.3 moves
+                                            it at once.
 parked contexts against responses           responses take the read ports first.
 response for an idle or queued context      dropped and counted in ``DROPPED``.
-response with an engine number of           dropped and counted in ``DROPPED``.
-``ENGINES`` or more
-response whose tag bit 9 differs from the   taken, dropped as it arrives and counted in ``DROPPED``,
-epoch                                       whatever its engine and context fields. No engine sees it.
+response for engine ``ENGINES`` or more     dropped and counted in ``DROPPED``, also in the cycle of an
+                                            epoch drop on its channel.
+response of the other epoch (tag bit 9)     taken, dropped as it arrives and counted in ``DROPPED``,
+                                            whatever its engine and context fields. No engine sees it.
 response from before a ``clk_core`` reset   dropped and counted whenever it comes, because the first
                                             reset after its request toggles the epoch. Only a
                                             response owed across two resets that both followed
                                             request transfers can reach a context again (integration
                                             notes). Release 1.1 drops it only when the fabric meets
                                             the drain-window rule.
-``clk_core`` reset with the sent flag       the epoch keeps its value. The flag is clear when no
-clear                                       request transfer took place since the last toggle. After
+``clk_core`` reset, sent flag clear         the epoch keeps its value. The flag is clear when no
+                                            request transfer took place since the last toggle. After
                                             power-up or scan shift it may be either.
 ``clk_cfg`` reset                           the epoch and the sent flag keep their values.
-control transfer during a ``clk_core``      carried out when the reset ends.
-reset
+control transfer in a ``clk_core`` reset    carried out when the reset ends.
 ``clk_cfg`` reset during a transfer         the transfer is abandoned. A started core access completes.
 ==========================================  ================================================================
 

@@ -6,7 +6,7 @@ Housefly-LPM is the longest-prefix-match walker of one forwarding slice of a cor
 
 The block is closed on ASAP7 with a seven-layer metal stack (signals on M2 to M7) at 1.1 GHz on ``clk_core``. Port names, registers and what is seen at the ports are listed in :doc:`interface`. This document gives the function, the formats, the pipeline, the clocks and resets, and the floorplan.
 
-This document describes release 1.3. Release 1.2 is an ECO on the layout of release 1.1 (commit 52a3db8) that adds a reset epoch to the node tags, a ``REVISION`` register and spare cells. Release 1.3 is a metal-only ECO on the layout of release 1.2 (commit 25e3d49): ``chN_rsp_ready`` no longer falls for a response of the other epoch, and ``REVISION`` reads 0x13. The pins, the outline, the port budgets and every latency stay as in release 1.1. Where an earlier release behaves differently, the text says so, and each release builds from its own commit.
+This document describes release 1.4, a whole layout from the RTL. Release 1.2 (commit 25e3d49) added a reset epoch to the node tags, a ``REVISION`` register and spare cells, as an ECO on the layout of release 1.1 (commit 52a3db8). Release 1.3 (commit b9014b8), a metal-only ECO on release 1.2, made ``chN_rsp_ready`` stop falling for a response of the other epoch. Release 1.4 brings the rate back after a request stall (section *Throughput*), counts every drop with fewer than four engines, and reads 0x14 in ``REVISION``. The pins, the outline, the port budgets and every latency stay as in release 1.1. Where an earlier release behaves differently, the text says so, and each release builds from its own commit.
 
 .. contents::
    :local:
@@ -382,12 +382,12 @@ The power grid is M1 followpins with VDD and VSS straps on M6 and M7 only, at mo
 Spare cells and revision ties
 -----------------------------
 
-Release 1.2 prepares the layout for fixes in metal alone. Release 1.1 has neither of the following.
+The layout is prepared for fixes in metal alone. Release 1.1 has neither of the following.
 
 Spare cells make up about 1% of the placed instances. They stand in clusters on a regular grid over the standard-cell area, and each cluster holds a scan flop, NAND, NOR, AOI, OAI and XOR gates, inverters, a buffer and a tie-high and tie-low pair. Their inputs are tied, their outputs are left open, and the flop clocks are tied off, so a metal change joins a flop to the nearest clock leaf when it is used. Repair and sweeping keep every spare. No register of the design is more than about 25 um from a spare flop.
 
 Spare flops are on no scan chain. The scan check leaves out exactly the flops that are named as spares and have their clock pin tied, and it still fails on any other flop outside the chains. The epoch and sent flag flops are scan flops and join the chain of their clock leaf.
 
-Each bit of ``REVISION`` is driven by one cell of a tie-high and tie-low pair. The eight pairs are placed together beside the control registers and kept through synthesis and repair, so that a metal change alone sets a new revision. Release 1.3 moved bit 0 to its tie-high in this way.
+Each bit of ``REVISION`` is driven by one cell of a tie-high and tie-low pair. The eight pairs are placed together beside the control registers and kept through synthesis and repair, so that a metal change alone sets a new revision. Release 1.3 moved bit 0 to its tie-high in this way. Release 1.4 sets the value in the RTL.
 
-Release 1.3 joins spare gates of four clusters, one cluster for each channel (an inverter and a NAND gate in each), and gives loads to the tie cells of the same four clusters. The ready registers of release 1.2 keep their places and names and became the port-open registers, with their skid inputs tied in metal. The logic that fed those inputs, and the inverter inputs that the edit moved, stay in place with nothing to drive. No spare flop joins, so every register keeps a spare flop within 25 um.
+The flow places the spare clusters after the clock tree, on free sites nearest the points of their grid, because a dont_touch flop stops the tree builder. Release 1.3 joined spare gates of four clusters in metal. Release 1.4 is a new layout in which every spare is free again.
