@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading alone, in three parts: ordinary operation, limits with errors and mode changes, and budgets. Each row gives the failing case that the review worked through, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are testbench runs (``+test=NAME``) unless stated. R15 and R16 were worked through the frozen RTL. R17 to R21 came from a later review of the memory clock gates, the power grid and the outline, and R22 to R26 from a review of the plan for release 1.1. R27 to R31 came from a review of the plan for release 1.2, worked through against the released RTL, testbench and scripts. Their runs belong to the release 1.2 ECO, and their results come from ``make signoff`` on a clean checkout of commit 90e437f (record *Release 1.2*). R32 to R36 came from a review of the plan for release 1.3, the metal-only ECO, worked through against the release 1.2 layout scripts and records and the sign-off command's notes. Their results come from ``make signoff`` on a clean checkout of commit b9014b8 (record *Release 1.3*).
+The plan was reviewed against the requirements before design work, by reading alone, in three parts: ordinary operation, limits with errors and mode changes, and budgets. Each row gives the failing case that the review worked through, its severity, the fix that the plan now carries, and the test or run that covers it. Test names are testbench runs (``+test=NAME``) unless stated. R15 and R16 were worked through the frozen RTL. R17 to R21 came from a later review of the memory clock gates, the power grid and the outline, and R22 to R26 from a review of the plan for release 1.1. R27 to R31 came from a review of the plan for release 1.2, worked through against the released RTL, testbench and scripts. Their runs belong to the release 1.2 ECO, and their results come from ``make signoff`` on a clean checkout of commit 90e437f (record *Release 1.2*). R32 to R36 came from a review of the plan for release 1.3, the metal-only ECO, worked through against the release 1.2 layout scripts and records and the sign-off command's notes. Their results come from ``make signoff`` on a clean checkout of commit b9014b8 (record *Release 1.3*). The targets that R27 to R36 name belong to the two ECOs and run at commit 415cec9. Release 1.4 is a whole layout from the RTL again, and the findings on the function (the epoch, the response ready and the spare cells) hold there through the same testbench runs and ``make measure``.
 
 .. list-table::
    :header-rows: 1

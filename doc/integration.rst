@@ -13,12 +13,13 @@ control port on the west edge. The edge-router derivative is built on a seven-la
 These notes give what the chip needs to place, time, power and test a slice. Function, formats and
 registers are in :doc:`spec` and :doc:`interface`, and the exact pin bands are in :doc:`pin_map`.
 
-Release 1.1 is signed off at commit 52a3db8. On a clean checkout, ``make signoff`` and
+Release 1.4 is the current layout, built from the RTL by the whole flow (record *Release 1.4*).
+@@VERDICT14@@ Release 1.1 is signed off at commit 52a3db8: on a clean checkout, ``make signoff`` and
 ``signoff run --release`` both gave SIGNOFF PASS, and the project's own checks passed (record
-*Release 1.1*). Its layout is that of commit ee0c0fd byte for byte. Release 1.0 is signed off at
-commit f47e778 in the same way (record *Release 1.0*). The repository holds no release tags, so
-these notes name each release by its commit. Every figure below comes from the release 1.1 layout
-unless it names another run, and each run has a record of that title in ``runs/``.
+*Release 1.1*). Release 1.0 is signed off at commit f47e778 in the same way (record *Release 1.0*).
+The repository holds no release tags, so these notes name each release by its commit. Figures
+below come from the release 1.4 layout where they say so, and otherwise from the release named
+beside them. Each run has a record of that title in ``runs/``.
 
 Release 1.1 is a drop-in replacement for release 1.0. The chip sees these changes:
 
@@ -71,8 +72,8 @@ check passing (record *Release 1.2*). The chip sees these changes:
 Release 1.3 is a metal-only ECO on the release 1.2 layout. No cell is added, removed, moved or
 resized, the filler cells stay, and only the masks V1, M2, V2, M3, V3 and M4 differ from release
 1.2's, so the chip can take it on the base wafers of release 1.2. Release 1.2 still builds from its
-commit (25e3d49), and ``make release-1-2-signoff`` and ``make release-1-2-handoff`` sign it off and
-hand it off again. The release 1.3 figures below come from ``make signoff`` on a clean checkout of
+commit (25e3d49), and at commit 415cec9 ``make release-1-2-signoff`` and ``make
+release-1-2-handoff`` sign it off and hand it off again. The release 1.3 figures below come from ``make signoff`` on a clean checkout of
 commit b9014b8, whose sign-off run passed every check but two goals that count cells by their
 connections (record *Release 1.3*). Those two stand in the pending list as faults of the sign-off
 command, so the verdict of release 1.3 is SIGNOFF OPEN. The chip sees these changes:
@@ -94,8 +95,27 @@ command, so the verdict of release 1.3 is SIGNOFF OPEN. The chip sees these chan
   TT and FF.
 - Eight of the 550 spare cells joined the design (an inverter and a NAND gate for each channel, in
   four clusters), and the tie cells of four clusters took loads, five clusters in all. No spare flop
-  joined, so every register still has a free spare flop within 18.1 um, and the README's picture
-  marks the clusters that release 1.3 used.
+  joined, so every register still has a free spare flop within 18.1 um.
+
+Release 1.4 is a new layout of the RTL, so every mask changes, while the pins, the outline, the
+port budgets, the feed array, the locked limits and the clk_core mean register arrival stay as in
+release 1.0. The chip sees these changes:
+
+- After a channel holds ``chN_req_ready`` low for 1 to 8 cycles, the block returns to its full rate
+  within 2,000 cycles, where release 1.3 stayed at about two thirds of it for as long as the load
+  lasted. A walk stays with its home engine until that engine has refused lookups for 40 cycles.
+- An IPv4 lookup starts only in its engine's phase of every third cycle, so it can take up to two
+  cycles longer from ``lkp_valid`` to its first request than in release 1.3. The node response to
+  request latency (7 cycles) and the pass-through (2 cycles) are unchanged.
+- ``REVISION`` at address 0x0004 reads 0x14.
+- With fewer than four engines (not built), every dropped response counts in ``DROPPED``.
+- ``chN_rsp_ready`` comes from the port-open and second-entry valid registers through gates that
+  synthesis built, no longer through spare cells joined in metal.
+- The clk_core mean register arrival is -1.4, +1.0 and +2.1 ps from release 1.0's at SS, TT and FF
+  (``make measure``). The clk_cfg mean is 38.5, 29.6 and 24.8 ps later than release 1.0's (section
+  *Clocks and resets*).
+- The 550 spare cells stand again in 50 clusters, all free, and no register is more than 18.3 um
+  from a spare flop.
 
 Outline and pins
 ================
@@ -163,15 +183,21 @@ clock           functional  shift     setup            hold
 =====================================  =======================  ==================
 figure                                 ``clk_core``             ``clk_cfg``
 =====================================  =======================  ==================
-mean register arrival, SS, TT, FF      291.4, 215.1, 172.8 ps   88.0, 65.0, 51.8 ps
+mean register arrival, SS, TT, FF      291.5, 215.5, 172.7 ps   113.6, 84.2, 67.6 ps
 release 1.0, SS, TT, FF                292.9, 214.5, 170.6 ps   75.1, 54.6, 42.8 ps
-skew, SS, TT, FF                       31.7, 25.7, 25.2 ps      2.2, 1.8, 1.7 ps
-port registers from the mean, SS       within 15.9 ps           within 1.5 ps
-memory clock pins before the mean, SS  15 to 69 ps
+skew, SS, TT, FF                       24.5, 18.9, 17.1 ps      1.7, 1.5, 1.9 ps
+port registers from the mean, SS       within 10.4 ps           within 0.8 ps
+memory clock pins before the mean, SS  29 to 67 ps
 =====================================  =======================  ==================
 
-The figures come from ``make measure`` on the final layout of release 1.1, which also fails when
-the clk_core mean leaves release 1.0's by more than 3 ps at any corner.
+The figures come from ``make measure`` on the final layout of release 1.4, which also fails when
+the clk_core mean leaves release 1.0's by more than 3 ps at any corner. The top of the clk_core
+tree is set for that (record *Release 1.4*). The clk_cfg mean has no such bound. It moved 13 ps
+later at SS in release 1.1 and 38.5 ps later in release 1.4, as the tree builder laid the tree of
+its 138 registers out anew. Every ``cfg_*`` input is either the request, which passes a two-flop
+synchronizer, or held stable for the whole handshake phase, so a chip that balanced its clk_cfg
+launch clock to release 1.0 loses only static hold margin on them, 24.8 ps at FF, which it should
+time from the views.
 
 Sign-off holds every register on a port path within 30 ps of its clock's mean arrival at each
 corner. The memory clocks are early by design, and each memory clock gate sits beside its memory
@@ -263,13 +289,11 @@ change at the mean arrival itself and pads its own input paths for hold, so the 
 delay in front of the block's inputs as long as its launching clock is not earlier than the block's
 mean. Outputs are timed for hold against a capture at the mean arrival with no outside delay and 8
 ps of uncertainty, so a capturing register of the chip whose clock comes later than the block's mean
-needs hold padding on the chip's side. The release 1.1 layout holds 3,539 hold buffers, 3,254 of
-them behind input ports, 117 on scan shift paths, 164 between registers and 4 others
-(``make hold-buffers``, record *Release 1.1*, and record *Hold buffers by cause* for the method).
-The release 1.2 layout holds 3,542: the repair of the patch added three.
+needs hold padding on the chip's side. The release 1.4 layout holds 3,855 hold buffers, 3,744 of
+them behind input ports, 85 on scan shift paths and 26 between registers (``make hold-buffers``,
+and record *Hold buffers by cause* for the method). Release 1.1 held 3,539.
 
-``make handoff`` builds the views of the release 1.2 layout into ``build/epoch/handoff/``, and
-``make release-1-1-handoff`` those of the release 1.1 layout into ``build/handoff/``:
+``make handoff`` builds the views of the release 1.4 layout into ``build/handoff/``:
 
 ====================================  ==========  ================================================
 view                                  sets        use
@@ -336,24 +360,21 @@ inverts, and the inversion counts below include the inverter pairs that timing r
 =====  ============  =====  ==========  =====  ============  =====  ==========
 chain  clock         flops  inversions  chain  clock         flops  inversions
 =====  ============  =====  ==========  =====  ============  =====  ==========
-0      ``clk_core``  874    874         8      ``clk_core``  874    876
-1      ``clk_core``  874    882         9      ``clk_core``  874    880
-2      ``clk_core``  874    876         10     ``clk_core``  874    876
-3      ``clk_core``  874    888         11     ``clk_core``  874    876
-4      ``clk_core``  874    876         12     ``clk_core``  874    876
-5      ``clk_core``  874    884         13     ``clk_core``  874    876
-6      ``clk_core``  874    876         14     ``clk_core``  874    880
-7      ``clk_core``  874    874         15     ``clk_cfg``   138    142
+0      ``clk_core``  884    888         8      ``clk_core``  884    884
+1      ``clk_core``  885    885         9      ``clk_core``  885    885
+2      ``clk_core``  884    886         10     ``clk_core``  884    890
+3      ``clk_core``  885    887         11     ``clk_core``  885    895
+4      ``clk_core``  884    884         12     ``clk_core``  884    888
+5      ``clk_core``  885    887         13     ``clk_core``  885    885
+6      ``clk_core``  884    888         14     ``clk_core``  885    885
+7      ``clk_core``  885    887         15     ``clk_cfg``   138    138
 =====  ============  =====  ==========  =====  ============  =====  ==========
 
-The table comes from ``build/flow/reports/scan_chains.rpt`` of the release 1.1 layout (13,110
-``clk_core`` flops and 138 ``clk_cfg`` flops), and ``make scan-shift`` shifted all 16 chains in
-simulation. Each flop's position and polarity is in ``scan_chain_flops.rpt`` beside it.
-
-In release 1.2 the epoch and sent flag flops join the chain of their clock leaf, so chains 4 and 6
-hold 875 flops each and the chains 13,250 flops in all (``build/epoch/flow/reports/scan_chains.rpt``,
-and ``make epoch-scan-shift`` shifted all 16 chains). The spare flops are on no chain. Their clocks
-are tied off, and the test program does not see them. Shift leaves the epoch arbitrary like every other
+The table comes from ``build/flow/reports/scan_chains.rpt`` of the release 1.4 layout (13,268
+``clk_core`` flops, the epoch and sent flag flops among them, and 138 ``clk_cfg`` flops), and
+``make scan-shift`` shifted all 16 chains in simulation. Each flop's position and polarity is in
+``scan_chain_flops.rpt`` beside it. The spare flops are on no chain. Their clocks are tied off,
+and the test program does not see them. Shift leaves the epoch arbitrary like every other
 register, so a response owed from before shift is sure to be dropped only inside the drain window of
 the ``clk_core`` reset that follows.
 
