@@ -14,7 +14,9 @@ These notes give what the chip needs to place, time, power and test a slice. Fun
 registers are in :doc:`spec` and :doc:`interface`, and the exact pin bands are in :doc:`pin_map`.
 
 Release 1.4 is the current layout, built from the RTL by the whole flow (record *Release 1.4*).
-@@VERDICT14@@ Release 1.1 is signed off at commit 52a3db8: on a clean checkout, ``make signoff`` and
+It is signed off at commit 7119f77: ``make signoff`` on a clean checkout (of commit 5625ab8, the
+same layout inputs) and ``signoff run --release`` both gave SIGNOFF PASS, and the project's own
+checks passed. Release 1.1 is signed off at commit 52a3db8: on a clean checkout, ``make signoff`` and
 ``signoff run --release`` both gave SIGNOFF PASS, and the project's own checks passed (record
 *Release 1.1*). Release 1.0 is signed off at commit f47e778 in the same way (record *Release 1.0*).
 The repository holds no release tags, so these notes name each release by its commit. Figures
@@ -116,6 +118,8 @@ release 1.0. The chip sees these changes:
   *Clocks and resets*).
 - The 550 spare cells stand again in 50 clusters, all free, and no register is more than 18.3 um
   from a spare flop.
+- The block draws 66.4 mW on the workload at TT, and its drop at the stated feed offset is 2.45% on
+  VDD and 2.40% on VSS. The layout holds 3,855 hold buffers and 56,111 placed cells.
 
 Outline and pins
 ================
@@ -319,7 +323,7 @@ Each SDC is its mode's sign-off constraints made self-contained. It states the m
 arrivals that the layout measured at each corner, and its port delays are numbers against a
 reference register whose clock arrives nearest that mean (``-reference_pin``), so it needs no
 script of ours. It belongs to the layout of the same hand-off alone. The chip can time the netlist
-with the SPEF and this SDC and compare the result with the block's sign-off slacks (setup +45.4 ps at SS, hold +6.5 ps at FF, record *Release 1.1*), to
+with the SPEF and this SDC and compare the result with the block's sign-off slacks (setup +43.0 ps at SS, hold +4.7 ps at FF, record *Release 1.4*), to
 check that it reads the views as we do. Each Liberty model was written in a session with its corner
 alone and without the driving cell on the clock port, and ``make handoff`` compares its port slacks
 with the flat netlist's. In flat timing of the chip the chip's constraints govern, and the block's
@@ -421,7 +425,7 @@ VSS points                        (2.0 + 40 i, 21.28 + 40 j) um, half a pitch ab
 snapping                          each point moves along x onto the nearest M7 strap of
                                   its net, and points outside the core are left out
 points                            30 a net, five columns of six
-current                           96 mA a net at 67.0 mW, 3.2 mA a point on average
+current                           95 mA a net at 66.4 mW, 3.2 mA a point on average
 ================================  ====================================================
 
 The chip must place every slice on this pitch at this offset, so that its supply array meets each
@@ -431,12 +435,13 @@ writes them from the grid (``FEED_OFFSET_X`` and ``FEED_OFFSET_Y`` give another 
 ================================  ========================  ========================
 offset of the VDD array           drop on VDD               drop on VSS
 ================================  ========================  ========================
-(2.0, 1.28) um, the interface     2.08% (14.5 mV)           2.19% (15.3 mV)
+(2.0, 1.28) um, the interface     2.45% (17.1 mV)           2.40% (16.8 mV)
 (12, 20) um, release 1.0          5.85% (40.9 mV)           7.91% (55.4 mV)
 ================================  ========================  ========================
 
-The drop at the interface offset comes from the sign-off power and ir checks on the release 1.1
-layout; those of the release 1.2 layout read the same, 2.08% (14.5 mV) and 2.19% (15.3 mV). The second row is release 1.0's worst offset, found by our estimate over a 4 um grid and
+The drop at the interface offset comes from the sign-off power and ir checks on the release 1.4
+layout (release 1.1 and 1.2: 2.08% and 2.19%, with fewer hold buffers and no setup margin in the
+routed repair). The second row is release 1.0's worst offset, found by our estimate over a 4 um grid and
 measured by ``make offset-drop``; there the feed columns fall between the memory columns, and the
 worst nodes are the key memories of engines 1 and 3.
 
@@ -476,7 +481,7 @@ sources at the feed points. It counts 4 mW on each root table and 2.5 mW on each
 top of the power that their views give in the workload, in which the gated memory clocks run in 36
 to 42% of the cycles (root tables 9 and 15%). The chip's own drop from its supply to the feed points
 is not in the block's limit and adds to it, so the chip must budget its share on top of the block's
-3%. The block uses 2.08% on VDD and 2.19% on VSS, at the key memories of engines 2 and 1. Release
+3%. The block uses 2.45% on VDD and 2.40% on VSS in release 1.4 (release 1.1: 2.08% and 2.19%). Release
 1.0 used 2.99% and 2.95% at rail ends in the intake and beside the first pass-through column, which
 the rail-end straps now feed (records *Static drop closure* and *Drop margin*).
 
@@ -495,10 +500,10 @@ M6     683 of 3,476              19.6%               18.3%               2,793
 M7     595 of 2,680              22.2%               22.0%               2,085
 =====  ========================  ==================  ==================  ====================
 
-The shares come from ``make measure`` on the release 1.1 layout. No track over the block is reserved for
+The shares come from ``make measure`` on the release 1.4 layout, with the grid of release 1.1. No track over the block is reserved for
 the chip. The block routes signals on M2 to M7 over its whole area, with the crossbar north to south
-on M5 and M7 and the pass-through west to east on M4 and M6. The release 1.1 abstract leaves 15 of the 3,476 M6 tracks and 1,108 of the 2,680 M7 tracks open
-across the whole block, and 67.3% and 83.4% of their length (release 1.0: 18 and 618, with the
+on M5 and M7 and the pass-through west to east on M4 and M6. The release 1.4 abstract leaves 11 of the 3,476 M6 tracks and 1,082 of the 2,680 M7 tracks open
+across the whole block, and 66.6% and 83.6% of their length (release 1.1: 15 and 1,108; release 1.0: 18 and 618, with the
 block's wire on its pins among the obstructions). The straps and the block's own wires block the rest, and the chip takes those blockages from the abstract. On a nine-layer stack M8
 and M9 over the slice are free, since the GDS has no shape on V7, M8, V8 or M9, and the block's SPEF
 does not see wires there.

@@ -76,6 +76,15 @@ release 1.3 trial 1         metal ECO       -142.5   -275.6   --      --        
 release 1.3 trial 2         metal ECO       +5.5     0        --      --        --    54,892  8,872
 release 1.3 metal ECO       metal ECO       +27.3    0        +5.3    --        0     54,892  8,872
 release 1.3 metal ECO       sign-off        +45.3    0        +6.5    --        0     54,892  8,872
+release 1.4                 synthesis       +3       0        --      --        --    42,406  6,587
+release 1.4                 global place    -56.1    -1,644   -4.6    --        --    --      --
+release 1.4                 place, repair   +36.6    0        +17.9   --        --    50,949  8,483
+release 1.4                 clock tree      +16.3    0        -45.5   --        --    52,329  8,696
+release 1.4                 global route    +21.1    0        -53.3   48        --    52,329  --
+release 1.4                 detailed route  +32.6    0        -49.2   --        0     52,329  --
+release 1.4                 repair, fill    +43.0    0        +7.4    --        0     57,160  9,103
+release 1.4                 hold trim       +42.8    0        +5.9    --        0     56,111  9,018
+release 1.4                 sign-off        +43.0    0        +4.7    --        0     56,111  8,864
 ==========================  ==============  =======  =======  ======  ========  ====  ======  =========
 
 Synthesis slack is the synthesis tool's own estimate of the layout. In the first full pass the
@@ -115,3 +124,7 @@ drive scan_out across the die set its WNS; placement repair buffers them. Record
   comes from the clean checkout of commit b9014b8, whose release 1.1 and 1.2 stages gave their rows
   again, and its DRC is the router's check of the 29 windows around the new wires. DRC in the
   sign-off row counts the judged rules in the sampled windows of the main run.
+- release 1.4, the whole flow on the mended RTL, built from a clean checkout of commit 5625ab8 by
+  ``make signoff``: *Release 1.4*. Its repair round keeps 42 ps of setup in hand, and the hold trim
+  stage also sets the top of the clk_core tree and repairs setup after it. The clock tree row counts
+  the 550 spare cells.
