@@ -6,7 +6,7 @@ Housefly-LPM is the longest-prefix-match walker of one forwarding slice of a cor
 
 The block is closed on ASAP7 with a seven-layer metal stack (signals on M2 to M7) at 1.1 GHz on ``clk_core``. Port names, registers and what is seen at the ports are listed in :doc:`interface`. This document gives the function, the formats, the pipeline, the clocks and resets, and the floorplan.
 
-This document describes release 1.4, a whole layout from the RTL. Release 1.2 (commit 25e3d49) added a reset epoch to the node tags, a ``REVISION`` register and spare cells, as an ECO on the layout of release 1.1 (commit 52a3db8). Release 1.3 (commit b9014b8), a metal-only ECO on release 1.2, made ``chN_rsp_ready`` stop falling for a response of the other epoch. Release 1.4 brings the rate back after a request stall (section *Throughput*), counts every drop with fewer than four engines, and reads 0x14 in ``REVISION``. The pins, the outline, the port budgets and every latency stay as in release 1.1. Where an earlier release behaves differently, the text says so, and each release builds from its own commit.
+This document describes release 1.5, a whole layout from the RTL. Release 1.2 (commit 25e3d49) added a reset epoch to the node tags, a ``REVISION`` register and spare cells, as an ECO on the layout of release 1.1 (commit 52a3db8). Release 1.3 (commit b9014b8), a metal-only ECO on release 1.2, made ``chN_rsp_ready`` stop falling for a response of the other epoch. Release 1.4 brings the rate back after a request stall (section *Throughput*), counts every drop with fewer than four engines, and reads 0x14 in ``REVISION``. Release 1.5 keeps the rate at every fixed fabric latency at which the contexts cover the loop, for IPv4 as well when the loop is a multiple of three cycles, and reads 0x15. The pins, the outline, the port budgets and every latency stay as in release 1.1. Where an earlier release behaves differently, the text says so, and each release builds from its own commit.
 
 .. contents::
    :local:
@@ -111,11 +111,11 @@ state       62:49      parked child node index, bits [27:14]
 state       63         unused, written as zero
 ==========  =========  ===============================================
 
-A walk whose first node is on channel ``c`` goes to engine ``c mod ENGINES``, its home engine. Only once the home engine has been unable to take a lookup for 40 cycles in a row does the walk go to the first engine after it, in cyclic order, that can. An engine can take a lookup when it has a free context that is not yet promised to a queued lookup and its two-entry lookup queue has room.
+A walk whose first node is on channel ``c`` goes to engine ``c mod ENGINES``, its home engine. Only once the home engine has been unable to take a lookup for 1,024 cycles in a row does the walk go to the first engine after it, in cyclic order, that can. An engine can take a lookup when it has a free context that is not yet promised to a queued lookup and its two-entry lookup queue has room.
 
-Each engine has one issue slot a cycle. The slot either writes back the state of a step that continues, or writes the initial rows of a new lookup from the queue. A step that retires leaves the slot free, and an IPv6 lookup can take it without a bubble. An IPv4 lookup takes the slot only in the cycles n after the ``clk_core`` reset with (n + e) mod 3 = 0, where e is the engine number, so that its three-step walk retires in a cycle of the same phase whatever the loop latency.
+Each engine has one issue slot a cycle. The slot either writes back the state of a step that continues, or writes the initial rows of a new lookup from the queue. A step that retires leaves the slot free, and an IPv6 lookup can take it without a bubble. An IPv4 lookup takes the slot in the first cycle of a window of three, the cycles n after the ``clk_core`` reset with (n + e) mod 3 = 0, where e is the engine number. It takes the slot in the second or third cycle of the window only if a continuing step held the slot in the first and no IPv4 lookup has started in the window. A three-step walk retires in a cycle of the phase in which it started whatever the loop latency, and the later cycles of the window let IPv4 walks use every slot when the loop is a multiple of three cycles.
 
-Every write of a continuing context stores the child node index in the spare bits of both rows, through the write masks. When the request register of the engine is occupied, the context is marked parked instead of issuing. Up to three requests of an engine wait for a closed channel (request register, arbiter skid and channel output register) before its continuing steps park. ``PARKED`` counts each park. Parked contexts are read back, lowest context first, one in each cycle in which no response needs the read ports, and the row read back issues in the first cycle with a free slot, waiting in a held register until then. While any context of an engine is parked or held, no new lookup takes the issue slot of that engine, even in cycles when responses hold the read ports. A step therefore never waits for a request to leave, and responses are always taken whatever the fabric does with its request readies.
+Every write of a continuing context stores the child node index in the spare bits of both rows, through the write masks. When the request register of the engine is occupied, the context is marked parked instead of issuing. Up to three requests of an engine wait for a closed channel (request register, arbiter skid and channel output register) before its continuing steps park. ``PARKED`` counts each park. Parked contexts are read back, lowest context first among those parked at the time, one in each cycle in which no response needs the read ports, and the row read back issues in the first cycle with a free slot, waiting in a held register until then. No new lookup takes the slot while a row read back waits to issue. New lookups keep taking free slots while contexts are parked, until contexts of the engine have been parked for 255 cycles in a row; from then on no new lookup starts in the engine until none is parked. A step therefore never waits for a request to leave, and responses are always taken whatever the fabric does with its request readies.
 
 Each engine keeps a busy bit, a waiting bit and a parked bit for each context. The waiting bit is set when the request leaves the engine and cleared when its response is taken.
 
@@ -125,23 +125,23 @@ Forward progress
 Each engine has three kinds of work: responses, parked contexts and new lookups. As long as the fabric takes requests and answers them and ``res_ready`` keeps taking results, none of them can hold off another for good.
 
 * Responses are always taken. A continuing step owns the issue slot and parks when the request register is occupied, so it never waits.
-* Parked contexts need a cycle without a response. While one is parked, no new lookup starts in the engine, so the walks already in it can only finish, each within eight steps. The responses for the engine then stop and the parked contexts are read back. A parked context therefore waits at most until the other walks of its engine have finished.
-* New lookups wait while a context of their engine is parked or held, while a continuing step holds the slot, or, for IPv4, until a cycle of the engine's phase. These end because nothing is added to the engine in the meantime: its walks finish and leave the slot free, and the phase comes every third cycle. The queue is first in, first out, so its head starts before any later lookup. A walk whose home engine stays full for 40 cycles goes to another engine that has room.
+* Parked contexts need a cycle without a response. A park leaves a gap in the engine's responses one loop later, where the context is read back. When contexts have been parked for 255 cycles in a row, no new lookup starts in the engine, so the walks already in it can only finish, each within eight steps. The responses for the engine then stop and the parked contexts are read back. A parked context therefore waits at most 255 cycles and then until the other walks of its engine have finished.
+* New lookups wait while a row read back waits to issue, while contexts of their engine have been parked for 255 cycles, while a continuing step holds the slot, or, for IPv4, for a cycle of the engine's window in which they may start. These end because the held row issues at the next free slot, the parked contexts come back, the walks finish and leave the slot free, and the first cycle of a window comes every third cycle. The queue is first in, first out, so its head starts before any later lookup. A walk whose home engine stays full for 1,024 cycles goes to another engine that has room.
 
-Ranking parked contexts ahead of new lookups only when both want the slot would not be enough. With more contexts circulating than the loop holds, a response needs the read ports in every cycle. If every retiring step handed its slot to a new lookup, which needs no read port, the responses would never run out and a parked context would never be read.
+Letting new lookups take free slots without a limit would not be enough. With more contexts circulating than the loop holds, a response needs the read ports in every cycle. If every retiring step handed its slot to a new lookup, which needs no read port, the responses would never run out and a parked context would never be read. The limit of 255 cycles is longer than any loop that the contexts of an engine can fill, so under the conditions of *Throughput* the gaps of the parks read the contexts back first.
 
 Throughput
 ----------
 
 The block sustains ``ENGINES`` node steps a cycle. With ``ENGINES`` = 4 that is one IPv4 lookup a cycle (three steps) or one IPv6 /64 lookup every two cycles (eight steps), under these conditions, which the workload run reproduces:
 
-* the fabric accepts a request on every channel in every cycle and answers each after a fixed latency (24 cycles in the testbench),
+* the fabric accepts a request on every channel in every cycle and answers each after a fixed latency at which the contexts of an engine cover the loop (24 cycles in the workload run),
 * coarse interleave, each root subtree on one channel, the subtrees spread evenly over the first ``ENGINES`` channels, and lookups that visit them in turn,
 * IPv6 lookups resolve at /64 after eight steps, and IPv4 lookups after three.
 
-After ``chN_req_ready`` of one channel is low for 1 to 8 cycles under these conditions, the rate is back to ``ENGINES`` node steps a cycle within 2,000 cycles of the end of the stall, at four and at three engines. A stall shows in the rate one loop later, about 30 cycles, since the steps that found their request register occupied have parked and their engine starts no lookup until they are back.
+IPv4 walks of one to three steps run at one lookup a cycle at four and at three engines. A loop is the fabric latency plus 7 cycles. After ``chN_req_ready`` of one channel is low for 1 to 8 cycles under these conditions, the rate is back to ``ENGINES`` node steps a cycle within 2,000 cycles plus 100 loops of the end of the stall, at four and at three engines (5,100 cycles at a latency of 24). The steps that found their request register occupied park and come back one loop later, and the engines can take many loops to settle into a common rhythm again, since the intake hands lookups over in order.
 
-A stream that stays inside one subtree gets one step a cycle with a coarse interleave. The workload run also reports that rate and the rate of random placement with a fine interleave. Neither is a target.
+A stream that stays inside one subtree gets close to one step a cycle with a coarse interleave. The workload run also reports that rate and the rate of random placement with a fine interleave. Neither is a target.
 
 Control port
 ============

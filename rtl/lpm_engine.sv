@@ -184,10 +184,14 @@ module lpm_engine #(parameter int ENGINE = 0) (
     .out_result      (step_result)
   );
 
-  // IPV4 START PHASE
-  // An IPv4 lookup starts only in every third cycle, at a different phase in neighbouring engines. Its three-step walk
-  // then retires in a cycle of the same phase whatever the loop latency, so after a stall the free slots return to
-  // the one-in-three spacing of the lookups that the intake hands each of three engines at one lookup a cycle.
+  // IPV4 START WINDOW
+  // Each engine splits time into windows of three cycles, staggered by one cycle from one engine to the next. An IPv4
+  // lookup starts in the first cycle of a window. It starts in the second or third only when a continuing step held the
+  // slot in the first, and no IPv4 lookup has started in that window yet. A three-step walk retires in a cycle of the
+  // phase in which it started whatever the loop latency, so the free slots keep the one-in-three spacing of the lookups
+  // that the intake hands each of three engines at one lookup a cycle, and come back to it after a stall. The later
+  // cycles of a window let lookups use the slots of the other two phases when the loop is a multiple of three cycles,
+  // where every step of a walk falls in the phase of its start.
   logic [2:0] phase_ring;
 
   always_ff @(posedge clk) begin
@@ -200,7 +204,7 @@ module lpm_engine #(parameter int ENGINE = 0) (
 
   // ISSUE SLOT
   // A continuing step always owns the slot. A new lookup takes it only when it can also load the request register,
-  // and never while a context is parked or read back, so parked contexts go first.
+  // and never while a row read back waits to issue, so a parked context that has been read back goes first.
   logic       request_free;
   logic       slot_free;
   logic       step_retire;
@@ -209,14 +213,48 @@ module lpm_engine #(parameter int ENGINE = 0) (
   logic       readback_held;
   logic [6:0] readback_context;
   logic       new_start;
+  logic       late_start;
+  logic       park_long;
 
   assign request_free = !req_valid || req_ready;
   assign step_write = step_done && step_continue;
   assign step_retire = step_done && !step_continue;
   assign step_park = step_write && !request_free;
   assign slot_free = !step_write && request_free;
-  assign new_start = (queue_count != 2'd0) && !readback_valid && !readback_held && !parked_any && slot_free
-                   && (queue_head.family || phase_ring[0]);
+  assign new_start = (queue_count != 2'd0) && !readback_valid && !readback_held && !park_long && slot_free
+                   && (queue_head.family || phase_ring[0] || late_start);
+
+  // A start in the second or third cycle of the window is allowed when the first cycle's slot held a continuing step,
+  // until an IPv4 lookup starts.
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_start <= 1'b0;
+    end else if (phase_ring[0]) begin
+      late_start <= step_write;
+    end else begin
+      late_start <= phase_ring[1] && late_start && !(new_start && !queue_head.family);
+    end
+  end
+
+  // PARK LIMIT
+  // New lookups keep taking the slots that retiring steps leave while contexts are parked, so a stall costs no more than
+  // the steps that parked. A park leaves a gap in the responses one loop later, which reads the context back. When
+  // contexts have been parked for PARK_LIMIT cycles in a row, new lookups stop until none is parked: the walks in flight
+  // then finish and the responses stop, as they must when more contexts circulate than the loop holds.
+  localparam int PARK_LIMIT = 255;
+
+  logic [7:0] park_count;
+
+  always_ff @(posedge clk) begin
+    if (rst || !parked_any) begin
+      park_count <= '0;
+    end else if (!park_long) begin
+      park_count <= park_count + 8'd1;
+    end
+  end
+
+  assign park_long = park_count == 8'(PARK_LIMIT);
 
   // CONTEXT MEMORY WRITE
   // Every continuing step writes its child index into the spare bits of both rows, so a parked context needs no

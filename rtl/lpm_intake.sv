@@ -44,8 +44,8 @@ module lpm_intake #(parameter int ENGINES = 4) (
 );
 
   localparam int DRAIN_LAST = lpm_pkg::DRAIN_CYCLES - 1;
-  localparam int SPILL_CYCLES = 40;
-  localparam int FULL_BITS = 6;
+  localparam int SPILL_CYCLES = 1024;
+  localparam int FULL_BITS = 10;
 
   logic [1:0]  skid_valid;
   logic        skid_write;           // entry that the next lookup fills
@@ -325,10 +325,10 @@ module lpm_intake #(parameter int ENGINES = 4) (
   assign out_engine = queue_engine[queue_read];
 
   // ENGINE CHOICE
-  // A walk goes to another engine only after its home engine has refused walks for SPILL_CYCLES cycles in a row. A walk
-  // moved sooner, while the home engine waits for contexts parked by a request stall, shares the home channel and parks
-  // more walks, and at the full rate the engines do not recover. Parks do not restart the count, to keep walks moving
-  // when a single subtree or a fine interleave parks often.
+  // A walk goes to another engine only after its home engine has refused walks for SPILL_CYCLES cycles in a row. At the
+  // full rate the walks of an engine can retire in bursts, and between bursts the engine refuses walks for up to seven
+  // loops of up to 135 cycles (128 contexts and the pipeline). A walk moved then shares the home channel and parks walks
+  // of both engines, and the engines do not come back to the full rate. Parks do not restart the count.
   logic [ENGINES-1:0] spill_open;
   logic               home_open;
 
