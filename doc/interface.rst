@@ -2,7 +2,7 @@
 Housefly-LPM interfaces
 =======================
 
-This note gives every port and register of ``housefly_lpm`` and what is seen at them, fully enough to verify the block from. It describes release 1.4 and names release 1.1 (commit 52a3db8), release 1.2 (commit 25e3d49) or release 1.3 (commit b9014b8) where that differs. Formats of the root entry, node, request and tag are in :doc:`spec`. Every port is on ``clk_core`` except the control port (``cfg_*``), which is on ``clk_cfg``.
+This note gives every port and register of ``housefly_lpm`` and what is seen at them, fully enough to verify the block from. It describes release 1.5 and names release 1.1 (commit 52a3db8), release 1.2 (commit 25e3d49), release 1.3 (commit b9014b8) or release 1.4 (commit bf031e4) where that differs. Formats of the root entry, node, request and tag are in :doc:`spec`. Every port is on ``clk_core`` except the control port (``cfg_*``), which is on ``clk_cfg``.
 
 Ports
 =====
@@ -67,7 +67,7 @@ address             name                   access  reset           description
 0x0002              ``DEFAULT_V4``         RW      0               bits [27:0]: IPv4 result without a match
 0x0003              ``DEFAULT_V6``         RW      0               bits [27:0]: IPv6 result without a match,
                                                                    also for addresses outside 2000::/3
-0x0004              ``REVISION``           RO      0x14            bits [7:0]: release, major and minor
+0x0004              ``REVISION``           RO      0x15            bits [7:0]: release, major and minor
                                                                    number a nibble each
 0x0010              ``LOOKUPS``            RO      0               lookups accepted
 0x0011              ``RESULTS``            RO      0               results sent
@@ -97,7 +97,7 @@ counter          transfer counted                                            k
 
 The figures for a response that reaches an engine (``STEPS``, ``PARKED`` and a drop for an idle or queued context) hold when the crossbar passes it on in the cycle after the transfer. A response that waits in the crossbar is counted later by the cycles that it waits. A read returns the count of one ``clk_core`` cycle within the access, between the rise of ``cfg_req`` and the rise of ``cfg_ack``.
 
-``REVISION`` reads 0x14 in release 1.4, 0x13 in release 1.3 and 0x12 in release 1.2, whatever reset came before. Releases 1.0 and 1.1 have no ``REVISION`` register and read zero at 0x0004, as at any unlisted address.
+``REVISION`` reads 0x15 in release 1.5, 0x14 in release 1.4, 0x13 in release 1.3 and 0x12 in release 1.2, whatever reset came before. Releases 1.0 and 1.1 have no ``REVISION`` register and read zero at 0x0004, as at any unlisted address.
 
 Where requests meet
 ===================
@@ -119,15 +119,18 @@ two channels answering one engine           the engine takes one response a cycl
                                             order. The other waits in its skid.
 two engines requesting one channel          the channel takes one request a cycle, engines in round-robin
                                             order.
-parked contexts against new lookups         no new lookup starts in an engine while any of its contexts is
-                                            parked or held. Parked contexts issue lowest context first.
-IPv4 lookup against the engine's phase      it starts only in its engine's phase of every third cycle
-                                            (:doc:`spec`, *Walk engines*), up to two cycles after it
-                                            could otherwise. Release 1.3 starts it at once.
+parked contexts against new lookups         new lookups keep taking free slots until contexts of the
+                                            engine have been parked for 255 cycles in a row, then wait
+                                            until none is parked. Parked contexts are read back lowest
+                                            context first, among those parked at the time, and issue in
+                                            that order.
+IPv4 lookup against the engine's window     it starts in the first cycle of its engine's window of three
+                                            cycles, or in a later cycle of the window when a continuing
+                                            step held the first (:doc:`spec`, *Walk engines*).
 home engine full                            the walk waits for its home engine until that engine has
-                                            refused lookups for 40 cycles in a row, then goes to the
-                                            first engine after it that can take it. Release 1.3 moves
-                                            it at once.
+                                            refused lookups for 1,024 cycles in a row, then goes to the
+                                            first engine after it that can take it. Release 1.4 moves
+                                            it after 40 cycles and release 1.3 at once.
 parked contexts against responses           responses take the read ports first.
 response for an idle or queued context      dropped and counted in ``DROPPED``.
 response for engine ``ENGINES`` or more     dropped and counted in ``DROPPED``, also in the cycle of an

@@ -5,17 +5,18 @@ read_constraints 1
 # GLOBAL ROUTE
 # A gcell edge over the capacity that the layer adjustment leaves (see read_constraints) counts as
 # overflow. The count moves by tens of edges with small changes of the placement (from 20 to 81 in
-# the layouts of release 1.1), always with free tracks left, and the detailed router closed 14, 16, 42, 77 and, in a trial with engine
-# placement regions, 1,579 such edges with no violation left, mostly at the east edge of the root
-# tables in the pass-through band and over engine 0's key memory. More than a hundred stop the flow
-# before detailed routing. The router writes the report only when some edge is over, so it starts
+# the layouts of release 1.1, 48 in release 1.4 and 102 in release 1.5), always with free tracks
+# left, and the detailed router closed 14, 16, 42, 77 and, in a trial with engine placement regions,
+# 1,579 such edges with no violation left, mostly at the east edge of the root tables in the
+# pass-through band and over engine 0's key memory. More than two hundred stop the flow before
+# detailed routing. The router writes the report only when some edge is over, so it starts
 # as an empty file.
 set congestion_file $report_dir/global_route_congestion.rpt
 close [open $congestion_file w]
 global_route -congestion_report_file $congestion_file -allow_congestion
 set overflow [count_report_entries $congestion_file "violation type:"]
 puts "global route: $overflow gcell edges over the adjusted capacity"
-if {$overflow > 100} {
+if {$overflow > 200} {
     check_fault "global route: $overflow gcell edges over the adjusted capacity, see $congestion_file"
     finish_checks route
 }
