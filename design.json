@@ -70,7 +70,10 @@
       "+test=finite_buffer,parked_load",
       "+test=mixed",
       "+test=workload",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=ipv4_latency",
+      "+test=stall_latency_v4",
+      "+test=stall_latency_v6"
     ],
     "timescale": "1ns/1ps"
   },

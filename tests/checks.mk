@@ -85,7 +85,7 @@ memory-checks: $(BENCH)
 ENGINES3_DIR := $(CHECK_DIR)/engines3
 ENGINES3_TESTS := smoke lookups control reset_core reset_cfg reset_read stale backpressure finite_buffer mixed \
 	workload reset_drain parked_load epoch_late epoch_twice epoch_resets ready_skid stall_rate_v4 stall_rate_v6 \
-	drop_pair ipv4_phase
+	drop_pair ipv4_phase ipv4_latency stall_latency_v4 stall_latency_v6
 ENGINES3_OPTIONS := $(call random_start_options,lpm_epoch)
 
 bench-engines3: $(BENCH)
