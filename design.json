@@ -60,20 +60,17 @@
     "seconds": 10,
     "plusargs": [
       "+test=smoke,stall_rate_v4,drop_pair",
-      "+test=lookups",
+      "+test=lookups,ipv4_latency",
       "+test=control,ipv4_phase",
       "+test=reset_core,epoch_resets",
-      "+test=reset_cfg",
-      "+test=reset_read",
+      "+test=reset_cfg,stall_latency_v4",
+      "+test=reset_read,stall_latency_v6",
       "+test=stale,reset_drain,epoch_late,epoch_twice,ready_skid",
       "+test=backpressure,stall_rate_v6",
       "+test=finite_buffer,parked_load",
       "+test=mixed",
       "+test=workload",
-      "+test=mixed +seed=2",
-      "+test=ipv4_latency",
-      "+test=stall_latency_v4",
-      "+test=stall_latency_v6"
+      "+test=mixed +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
