@@ -563,7 +563,7 @@ class ResetEpoch:
 REG_ID = 0x0000
 REG_REVISION = 0x0004
 ID_BASE = 0x4C504D00
-REVISION = 0x15                     # major and minor release, a nibble each
+REVISION = 0x16                     # major and minor release, a nibble each
 
 
 def read_constant(address, engines=ENGINES):

@@ -211,7 +211,7 @@ def test_cfg_reset_keeps_epoch():
 
 
 def test_revision():
-    assert read_constant(REG_REVISION) == 0x15
+    assert read_constant(REG_REVISION) == 0x16
     assert read_constant(REG_REVISION) >> 8 == 0
     assert read_constant(REG_ID) == 0x4C504D04
 

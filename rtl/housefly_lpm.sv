@@ -102,6 +102,7 @@ module housefly_lpm #(parameter int ENGINES = 4) (
 
   logic [ENGINES-1:0]         new_valid;
   logic [ENGINES-1:0]         new_ready;
+  logic [ENGINES-1:0]         one_channel;
   logic [49:0]                new_key;
   logic                       new_family;
   logic [15:0]                new_tag;
@@ -198,6 +199,7 @@ module housefly_lpm #(parameter int ENGINES = 4) (
     .ch_rsp_taken (ch_rsp_taken),
     .new_valid    (new_valid),
     .new_ready    (new_ready),
+    .one_channel  (one_channel),
     .new_key      (new_key),
     .new_family   (new_family),
     .new_tag      (new_tag),
@@ -235,6 +237,7 @@ module housefly_lpm #(parameter int ENGINES = 4) (
       .default_v6  (default_v6),
       .new_valid   (new_valid[e]),
       .new_ready   (new_ready[e]),
+      .one_channel (one_channel[e]),
       .new_key     (new_key),
       .new_family  (new_family),
       .new_tag     (new_tag),

@@ -8,6 +8,7 @@ module lpm_engine #(parameter int ENGINE = 0) (
   input  logic [27:0]  default_v6,
   input  logic         new_valid,
   output logic         new_ready,
+  output logic         one_channel,
   input  logic [49:0]  new_key,
   input  logic         new_family,
   input  logic [15:0]  new_tag,
@@ -418,6 +419,36 @@ module lpm_engine #(parameter int ENGINE = 0) (
     req_context <= request_context;
   end
 
+  // CHANNEL SPREAD
+  // one_channel is high while the last ONE_CHANNEL_RUN requests of continuing walks all went to one channel. A new
+  // walk's first request goes to the channel of its engine whatever the interleave, so it is not counted. The channel
+  // is read from the request register in the cycle after its load.
+  localparam int ONE_CHANNEL_RUN = 16;
+
+  logic       request_loaded;
+  logic [1:0] run_channel;
+  logic [3:0] run_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_loaded <= 1'b0;
+      run_channel <= 2'd0;
+      run_count <= '0;
+    end else begin
+      request_loaded <= request_load && (step_write || readback_valid || readback_held);
+      if (request_loaded) begin
+        run_channel <= req_channel;
+        if (req_channel != run_channel) begin
+          run_count <= '0;
+        end else if (!one_channel) begin
+          run_count <= run_count + 4'd1;
+        end
+      end
+    end
+  end
+
+  assign one_channel = run_count == 4'(ONE_CHANNEL_RUN - 1);
+
   // MAP UPDATES
   logic [127:0] busy_set;
   logic [127:0] busy_clear;
@@ -622,7 +653,8 @@ module lpm_engine #(parameter int ENGINE = 0) (
 
   // RESPONSE CREDIT
   // rsp_ready is high only when every step that may still retire, plus one more response, fits in the result buffer
-  // with no pop. Steps in cycles 1 and 2 count whatever they do, later ones only when they retire.
+  // with no pop after this cycle's. Steps in cycles 1 and 2 count whatever they do, later ones only when they retire.
+  // Counting this cycle's pop lets an engine retire a walk in every cycle, as a run of walks that started together does.
   logic [3:0] result_used;
   logic [3:0] retire_pending;
   logic       stage3_retire;
@@ -640,7 +672,7 @@ module lpm_engine #(parameter int ENGINE = 0) (
   assign stage4_retire = stage4_valid && !stage4_continue;
   assign retire_pending = result_used + {3'd0, step_retire} + {3'd0, rsp_valid} + {3'd0, response_valid}
                         + {3'd0, stage3_retire} + {3'd0, stage4_retire} + 4'd1;
-  assign credit_ok = retire_pending <= 4'(RESULT_DEPTH);
+  assign credit_ok = (retire_pending <= 4'(RESULT_DEPTH)) || ((retire_pending == 4'(RESULT_DEPTH + 1)) && result_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin

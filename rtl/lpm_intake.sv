@@ -31,6 +31,7 @@ module lpm_intake #(parameter int ENGINES = 4) (
   // WALK ENGINES
   output logic [ENGINES-1:0]  new_valid,
   input  logic [ENGINES-1:0]  new_ready,
+  input  logic [ENGINES-1:0]  one_channel,
   output logic [49:0]         new_key,
   output logic                new_family,
   output logic [15:0]         new_tag,
@@ -325,10 +326,11 @@ module lpm_intake #(parameter int ENGINES = 4) (
   assign out_engine = queue_engine[queue_read];
 
   // ENGINE CHOICE
-  // A walk goes to another engine only after its home engine has refused walks for SPILL_CYCLES cycles in a row. At the
-  // full rate the walks of an engine can retire in bursts, and between bursts the engine refuses walks for up to seven
-  // loops of up to 135 cycles (128 contexts and the pipeline). A walk moved then shares the home channel and parks walks
-  // of both engines, and the engines do not come back to the full rate. Parks do not restart the count.
+  // A walk goes to another engine at once when its home engine refuses it, unless the last requests of the home
+  // engine's walks kept to one channel (one_channel). Such walks stay on the home channel, which their engine already
+  // fills at one step a cycle, so another engine could add no step, and its requests would collide with the home
+  // engine's and park walks of both. Their walk leaves only after the home engine has refused walks for SPILL_CYCLES
+  // cycles in a row. Parks do not restart the count.
   logic [ENGINES-1:0] spill_open;
   logic               home_open;
 
@@ -346,7 +348,7 @@ module lpm_intake #(parameter int ENGINES = 4) (
       end
     end
 
-    assign spill_open[e] = full_long;
+    assign spill_open[e] = full_long || !one_channel[e];
   end
 
   assign home_open = spill_open[out_engine];

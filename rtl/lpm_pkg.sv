@@ -63,6 +63,6 @@ package lpm_pkg;
 
   // IDENTIFIER
   localparam logic [31:0] ID_BASE = 32'h4C504D00;   // plus ENGINES
-  localparam logic [7:0]  REVISION = 8'h15;          // major and minor release, a nibble each
+  localparam logic [7:0]  REVISION = 8'h16;          // major and minor release, a nibble each
 
 endpackage
