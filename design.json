@@ -68,9 +68,9 @@
       "+test=stale,reset_drain,epoch_late,epoch_twice,ready_skid",
       "+test=backpressure,stall_rate_v6",
       "+test=finite_buffer,parked_load",
-      "+test=mixed",
+      "+test=mixed,subtree_rate",
       "+test=workload",
-      "+test=mixed +seed=2"
+      "+test=mixed,fine_rate +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -85,7 +85,7 @@ memory-checks: $(BENCH)
 ENGINES3_DIR := $(CHECK_DIR)/engines3
 ENGINES3_TESTS := smoke lookups control reset_core reset_cfg reset_read stale backpressure finite_buffer mixed \
 	workload reset_drain parked_load epoch_late epoch_twice epoch_resets ready_skid stall_rate_v4 stall_rate_v6 \
-	drop_pair ipv4_phase ipv4_latency stall_latency_v4 stall_latency_v6
+	drop_pair ipv4_phase ipv4_latency stall_latency_v4 stall_latency_v6 subtree_rate fine_rate
 ENGINES3_OPTIONS := $(call random_start_options,lpm_epoch)
 
 bench-engines3: $(BENCH)
@@ -95,7 +95,7 @@ bench-engines3: $(BENCH)
 	@failed=0; for test in $(ENGINES3_TESTS); do \
 		timeout $(CHECK_TIMEOUT) $(call sim_command,$(ENGINES3_DIR)/files.f,tb_housefly_lpm) $(ENGINES3_OPTIONS) \
 			+test=$$test > $(ENGINES3_DIR)/$$test.log 2>&1 || failed=1; \
-		grep -h 'over cycles\|rose by [^2]\|FIGURE steps_per_cycle\|BENCH FAIL' $(ENGINES3_DIR)/$$test.log; \
+		grep -h 'over cycles\|rose by [^2]\|FIGURE steps_per_cycle\|one IPv6 /64 subtree\|fine interleave: mean\|BENCH FAIL' $(ENGINES3_DIR)/$$test.log; \
 		if grep -q '^BENCH PASS' $(ENGINES3_DIR)/$$test.log && ! grep -q 'BENCH FAIL' $(ENGINES3_DIR)/$$test.log; then \
 			echo "$$test: pass"; \
 		else \
