@@ -54,19 +54,38 @@ detailed_placement
 # The chip balances its launch clocks to release 1.0's clk_core mean register arrival and holds the
 # block to within 3 ps of it at every corner, while the tree builder lands the mean anywhere within
 # about 15 ps as the netlist changes. The top of the tree drives every register, so its cells move
-# every arrival alike and the port budgets, which count from the mean, stay as they are. A threshold
-# flavor moves the SS mean about three times as far as the FF mean, a smaller root takes load off the
-# port's wire, and smaller second-level buffers take load off the first-level net, whose wire delay is
-# the same at every corner. The cells are set here, before routing, because the router lays the
-# tree's long nets straight only while the signal nets are not yet there. They were chosen on this
-# netlist's routed layout with make measure.
+# every arrival alike and the port budgets, which count from the mean, stay as they are. On this
+# netlist the builder puts two buffers in a row between the root and the buffer that feeds the
+# third level, and the mean came 12.5, 11.3 and 10.8 ps late at SS, TT and FF. The first of the two
+# is taken out, so the root drives the second directly. A threshold flavor and most sizes move the SS
+# mean two to three times as far as the FF mean. A BUFx6f root, which takes load off the port's
+# wire, moves them apart the other way, and its SLVT flavor brings the mean down. One third-level
+# buffer a size up then moves every corner about 0.5 ps later. The cells are set here, before
+# routing, because the router lays the tree's long nets straight only while the signal nets are
+# not yet there. They were chosen on this netlist's routed layout with make measure.
 set clock_top_cells {
-    clkbuf_0_clk_core           BUFx6f_ASAP7_75t_L
-    clkbuf_1_0__f_clk_core      BUFx12f_ASAP7_75t_SL
-    clkbuf_2_0__f_clk_core      BUFx6f_ASAP7_75t_SL
-    clkbuf_leaf_0_clk_core      BUFx6f_ASAP7_75t_SL
-    clkbuf_2_1__f_clk_core      BUFx6f_ASAP7_75t_SL
-    clkbuf_2_2__f_clk_core      BUFx6f_ASAP7_75t_SL
+    clkbuf_0_clk_core           BUFx6f_ASAP7_75t_SL
+    clkbuf_3_2__f_clk_core      BUFx16f_ASAP7_75t_L
+}
+set clock_removed {
+    clkbuf_1_0_0_clk_core
+}
+foreach name $clock_removed {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+        check_fault "clock mean arrival: no cell $name"
+        continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
 }
 foreach {name master} $clock_top_cells {
     set inst [[block] findInst $name]
