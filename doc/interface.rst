@@ -2,7 +2,7 @@
 Housefly-LPM interfaces
 =======================
 
-This note gives every port and register of ``housefly_lpm`` and what is seen at them, fully enough to verify the block from. It describes release 1.5 and names release 1.1 (commit 52a3db8), release 1.2 (commit 25e3d49), release 1.3 (commit b9014b8) or release 1.4 (commit bf031e4) where that differs. Formats of the root entry, node, request and tag are in :doc:`spec`. Every port is on ``clk_core`` except the control port (``cfg_*``), which is on ``clk_cfg``.
+This note gives every port and register of ``housefly_lpm`` and what is seen at them, fully enough to verify the block from. It describes release 1.6 and names release 1.1 (commit 52a3db8), release 1.2 (commit 25e3d49), release 1.3 (commit b9014b8), release 1.4 (commit bf031e4) or release 1.5 (commit c417723) where that differs. Formats of the root entry, node, request and tag are in :doc:`spec`. Every port is on ``clk_core`` except the control port (``cfg_*``), which is on ``clk_cfg``.
 
 Ports
 =====
@@ -67,7 +67,7 @@ address             name                   access  reset           description
 0x0002              ``DEFAULT_V4``         RW      0               bits [27:0]: IPv4 result without a match
 0x0003              ``DEFAULT_V6``         RW      0               bits [27:0]: IPv6 result without a match,
                                                                    also for addresses outside 2000::/3
-0x0004              ``REVISION``           RO      0x15            bits [7:0]: release, major and minor
+0x0004              ``REVISION``           RO      0x16            bits [7:0]: release, major and minor
                                                                    number a nibble each
 0x0010              ``LOOKUPS``            RO      0               lookups accepted
 0x0011              ``RESULTS``            RO      0               results sent
@@ -97,7 +97,7 @@ counter          transfer counted                                            k
 
 The figures for a response that reaches an engine (``STEPS``, ``PARKED`` and a drop for an idle or queued context) hold when the crossbar passes it on in the cycle after the transfer. A response that waits in the crossbar is counted later by the cycles that it waits. A read returns the count of one ``clk_core`` cycle within the access, between the rise of ``cfg_req`` and the rise of ``cfg_ack``.
 
-``REVISION`` reads 0x15 in release 1.5, 0x14 in release 1.4, 0x13 in release 1.3 and 0x12 in release 1.2, whatever reset came before. Releases 1.0 and 1.1 have no ``REVISION`` register and read zero at 0x0004, as at any unlisted address.
+``REVISION`` reads 0x16 in release 1.6, 0x15 in release 1.5, 0x14 in release 1.4, 0x13 in release 1.3 and 0x12 in release 1.2, whatever reset came before. Releases 1.0 and 1.1 have no ``REVISION`` register and read zero at 0x0004, as at any unlisted address.
 
 Where requests meet
 ===================
@@ -127,10 +127,12 @@ parked contexts against new lookups         new lookups keep taking free slots u
 IPv4 lookup against the engine's window     it starts in the first cycle of its engine's window of three
                                             cycles, or in a later cycle of the window when a continuing
                                             step held the first (:doc:`spec`, *Walk engines*).
-home engine full                            the walk waits for its home engine until that engine has
-                                            refused lookups for 1,024 cycles in a row, then goes to the
-                                            first engine after it that can take it. Release 1.4 moves
-                                            it after 40 cycles and release 1.3 at once.
+home engine full                            the walk goes to the first engine after it that can take it,
+                                            at once. If the home engine keeps to one channel
+                                            (:doc:`spec`, *Walk engines*), the walk waits until that
+                                            engine has refused lookups for 1,024 cycles in a row.
+                                            Release 1.5 waits so for every walk, release 1.4 for 40
+                                            cycles, and release 1.3 moves it at once.
 parked contexts against responses           responses take the read ports first.
 response for an idle or queued context      dropped and counted in ``DROPPED``.
 response for engine ``ENGINES`` or more     dropped and counted in ``DROPPED``, also in the cycle of an

@@ -6,7 +6,7 @@ Housefly-LPM is the longest-prefix-match walker of one forwarding slice of a cor
 
 The block is closed on ASAP7 with a seven-layer metal stack (signals on M2 to M7) at 1.1 GHz on ``clk_core``. Port names, registers and what is seen at the ports are listed in :doc:`interface`. This document gives the function, the formats, the pipeline, the clocks and resets, and the floorplan.
 
-This document describes release 1.5, a whole layout from the RTL. Release 1.2 (commit 25e3d49) added a reset epoch to the node tags, a ``REVISION`` register and spare cells, as an ECO on the layout of release 1.1 (commit 52a3db8). Release 1.3 (commit b9014b8), a metal-only ECO on release 1.2, made ``chN_rsp_ready`` stop falling for a response of the other epoch. Release 1.4 brings the rate back after a request stall (section *Throughput*), counts every drop with fewer than four engines, and reads 0x14 in ``REVISION``. Release 1.5 keeps the rate at every fixed fabric latency at which the contexts cover the loop, for IPv4 as well when the loop is a multiple of three cycles, and reads 0x15. The pins, the outline, the port budgets and every latency stay as in release 1.1. Where an earlier release behaves differently, the text says so, and each release builds from its own commit.
+This document describes release 1.6, a whole layout from the RTL. Release 1.2 (commit 25e3d49) added a reset epoch to the node tags, a ``REVISION`` register and spare cells, as an ECO on the layout of release 1.1 (commit 52a3db8). Release 1.3 (commit b9014b8), a metal-only ECO on release 1.2, made ``chN_rsp_ready`` stop falling for a response of the other epoch. Release 1.4 brings the rate back after a request stall (section *Throughput*), counts every drop with fewer than four engines, and reads 0x14 in ``REVISION``. Release 1.5 keeps the rate at every fixed fabric latency at which the contexts cover the loop, for IPv4 as well when the loop is a multiple of three cycles, and reads 0x15. Release 1.6 gives a stream inside one subtree one step a cycle again, moves walks spread by a fine interleave on from a home engine that refuses them at once (section *Walk engines*), and reads 0x16. The pins, the outline, the port budgets and every latency stay as in release 1.1. Where an earlier release behaves differently, the text says so, and each release builds from its own commit.
 
 .. contents::
    :local:
@@ -111,7 +111,9 @@ state       62:49      parked child node index, bits [27:14]
 state       63         unused, written as zero
 ==========  =========  ===============================================
 
-A walk whose first node is on channel ``c`` goes to engine ``c mod ENGINES``, its home engine. Only once the home engine has been unable to take a lookup for 1,024 cycles in a row does the walk go to the first engine after it, in cyclic order, that can. An engine can take a lookup when it has a free context that is not yet promised to a queued lookup and its two-entry lookup queue has room.
+A walk whose first node is on channel ``c`` goes to engine ``c mod ENGINES``, its home engine. When the home engine can't take it, the walk goes to the first engine after it, in cyclic order, that can. An engine can take a lookup when it has a free context that is not yet promised to a queued lookup and its two-entry lookup queue has room.
+
+The walk waits instead when its home engine keeps to one channel, that is, when the last 16 requests of the engine's continuing steps, read-backs included, all went to one channel. The first request of a new lookup is not counted, because it always goes to the channel of the walk's first node. Such a walk goes to another engine only once the home engine has been unable to take a lookup for 1,024 cycles in a row. With a coarse interleave a walk stays on the channel of its first node, and its home engine already fills that channel at one step a cycle. Another engine would add no step there, and its requests would meet the home engine's at the channel and park walks of both. With a fine interleave the steps of every walk spread over the channels, so an idle engine adds steps, and a run of 16 requests on one channel is rare (one in 4\ :sup:`15` for random placement). Release 1.5 keeps every walk for 1,024 cycles of refusals, release 1.4 for 40 cycles, and release 1.3 moves it at once.
 
 Each engine has one issue slot a cycle. The slot either writes back the state of a step that continues, or writes the initial rows of a new lookup from the queue. A step that retires leaves the slot free, and an IPv6 lookup can take it without a bubble. An IPv4 lookup takes the slot in the first cycle of a window of three, the cycles n after the ``clk_core`` reset with (n + e) mod 3 = 0, where e is the engine number. It takes the slot in the second or third cycle of the window only if a continuing step held the slot in the first and no IPv4 lookup has started in the window. A three-step walk retires in a cycle of the phase in which it started whatever the loop latency, and the later cycles of the window let IPv4 walks use every slot when the loop is a multiple of three cycles.
 
@@ -126,7 +128,7 @@ Each engine has three kinds of work: responses, parked contexts and new lookups.
 
 * Responses are always taken. A continuing step owns the issue slot and parks when the request register is occupied, so it never waits.
 * Parked contexts need a cycle without a response. A park leaves a gap in the engine's responses one loop later, where the context is read back. When contexts have been parked for 255 cycles in a row, no new lookup starts in the engine, so the walks already in it can only finish, each within eight steps. The responses for the engine then stop and the parked contexts are read back. A parked context therefore waits at most 255 cycles and then until the other walks of its engine have finished.
-* New lookups wait while a row read back waits to issue, while contexts of their engine have been parked for 255 cycles, while a continuing step holds the slot, or, for IPv4, for a cycle of the engine's window in which they may start. These end because the held row issues at the next free slot, the parked contexts come back, the walks finish and leave the slot free, and the first cycle of a window comes every third cycle. The queue is first in, first out, so its head starts before any later lookup. A walk whose home engine stays full for 1,024 cycles goes to another engine that has room.
+* New lookups wait while a row read back waits to issue, while contexts of their engine have been parked for 255 cycles, while a continuing step holds the slot, or, for IPv4, for a cycle of the engine's window in which they may start. These end because the held row issues at the next free slot, the parked contexts come back, the walks finish and leave the slot free, and the first cycle of a window comes every third cycle. The queue is first in, first out, so its head starts before any later lookup. A walk whose home engine keeps to one channel and stays full for 1,024 cycles goes to another engine that has room.
 
 Letting new lookups take free slots without a limit would not be enough. With more contexts circulating than the loop holds, a response needs the read ports in every cycle. If every retiring step handed its slot to a new lookup, which needs no read port, the responses would never run out and a parked context would never be read. The limit of 255 cycles is longer than any loop that the contexts of an engine can fill, so under the conditions of *Throughput* the gaps of the parks read the contexts back first.
 
@@ -141,7 +143,7 @@ The block sustains ``ENGINES`` node steps a cycle. With ``ENGINES`` = 4 that is 
 
 IPv4 walks of one to three steps run at one lookup a cycle at four and at three engines. A loop is the fabric latency plus 7 cycles. After ``chN_req_ready`` of one channel is low for 1 to 8 cycles under these conditions, the rate is back to ``ENGINES`` node steps a cycle within 2,000 cycles plus 100 loops of the end of the stall, at four and at three engines (5,100 cycles at a latency of 24). The steps that found their request register occupied park and come back one loop later, and the engines can take many loops to settle into a common rhythm again, since the intake hands lookups over in order.
 
-A stream that stays inside one subtree gets close to one step a cycle with a coarse interleave. The workload run also reports that rate and the rate of random placement with a fine interleave. Neither is a target.
+A stream that stays inside one subtree gets one step a cycle with a coarse interleave, at four and at three engines. Its home engine retires and starts a walk in the same slot even when every walk in the loop retires in turn, since the credit behind the engine's ``rsp_ready`` counts the result that leaves its result buffer in the same cycle (section *Unit interfaces*). With random placement and a fine interleave, walks that their home engine refuses go to the engines that have room. The workload run also reports both rates, and neither is a target.
 
 Control port
 ============
@@ -319,9 +321,9 @@ Unit interfaces
 
 All unit ports are on ``clk_core`` unless stated. ``rst`` is the logic reset (stage 3) and ``rst_port`` the port reset (stage 2 or 3), both active high.
 
-Intake to engine ``e``: ``new_valid``, ``new_ready``, ``new_key[49:0]``, ``new_family``, ``new_tag[15:0]``, ``new_node[27:0]``. A transfer happens when both valid and ready are high. ``new_ready`` is a register output of the engine.
+Intake to engine ``e``: ``new_valid``, ``new_ready``, ``new_key[49:0]``, ``new_family``, ``new_tag[15:0]``, ``new_node[27:0]``. A transfer happens when both valid and ready are high. ``new_ready`` is a register output of the engine. ``one_channel`` from the engine, from registers, is high while the engine keeps to one channel (section *Walk engines*).
 
-Crossbar to engine ``e`` (cycle 1): ``rsp_valid``, ``rsp_context[6:0]``, ``rsp_node[310:0]`` (``{result base, child base, external, internal}``), and ``rsp_ready`` from the engine, a register output. The crossbar sends nothing to an engine whose ``rsp_ready`` is low, and the engine takes everything sent while it is high.
+Crossbar to engine ``e`` (cycle 1): ``rsp_valid``, ``rsp_context[6:0]``, ``rsp_node[310:0]`` (``{result base, child base, external, internal}``), and ``rsp_ready`` from the engine, a register output. The crossbar sends nothing to an engine whose ``rsp_ready`` is low, and the engine takes everything sent while it is high. ``rsp_ready`` is a credit on the engine's six-entry result buffer: it is high only when the results held, every step in flight that may still retire and one more response fit in the buffer after the result that leaves it in the current cycle.
 
 Engine ``e`` to request arbiter: ``req_valid``, ``req_node[27:0]``, ``req_channel[1:0]``, ``req_context[6:0]`` from the request register, and ``req_ready`` from the arbiter, which takes the request in the cycle that it is high.
 
