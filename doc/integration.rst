@@ -13,15 +13,16 @@ control port on the west edge. The edge-router derivative is built on a seven-la
 These notes give what the chip needs to place, time, power and test a slice. Function, formats and
 registers are in :doc:`spec` and :doc:`interface`, and the exact pin bands are in :doc:`pin_map`.
 
-Release 1.5 is the current layout, built from the RTL by the whole flow (record *Release 1.5*).
-It is signed off at commit c417723: ``make signoff`` on a clean checkout (of commit 07ded65, the
-same layout inputs) and ``signoff run --release`` both gave SIGNOFF PASS, and the project's own
-checks passed. Release 1.4 is signed off at commit 7119f77 in the same way (record *Release
+Release 1.6 is the current layout, built from the RTL by the whole flow (record *Release 1.6*).
+``make signoff`` on a clean checkout of commit e4ac1cb gave SIGNOFF PASS, and the project's own
+checks passed. ``signoff run --release`` judges the same build at the commit that adds these
+figures. Release 1.5 is signed off at commit c417723 in the same way (record *Release
+1.5*). Release 1.4 is signed off at commit 7119f77 in the same way (record *Release
 1.4*). Release 1.1 is signed off at commit 52a3db8: on a clean checkout, ``make signoff`` and
 ``signoff run --release`` both gave SIGNOFF PASS, and the project's own checks passed (record
 *Release 1.1*). Release 1.0 is signed off at commit f47e778 in the same way (record *Release 1.0*).
 The repository holds no release tags, so these notes name each release by its commit. Figures
-below come from the release 1.5 layout where they say so, and otherwise from the release named
+below come from the release 1.6 layout where they say so, and otherwise from the release named
 beside them. Each run has a record of that title in ``runs/``.
 
 Release 1.1 is a drop-in replacement for release 1.0. The chip sees these changes:
@@ -147,6 +148,29 @@ release 1.0. The chip sees these changes:
 - The block draws 64.2 mW on the workload at TT, and its drop at the stated feed offset is 2.60% on
   VDD and 2.21% on VSS. The layout holds 3,105 hold buffers and 55,591 placed cells.
 
+Release 1.6 is a new layout of the RTL, so every mask changes, while the pins, the outline, the
+port budgets, the feed array, the locked limits and the clk_core mean register arrival stay as in
+release 1.0. The chip sees these changes:
+
+- A stream of lookups inside one subtree runs at one node step a cycle with a coarse interleave,
+  where release 1.5 gave 0.979. An engine's ``rsp_ready`` no longer falls one cycle in seven while
+  its walks retire one a cycle.
+- A walk whose home engine can't take it goes to the next engine that can at once, unless the home
+  engine keeps to one channel, as under a coarse interleave, where it waits up to 1,024 refused
+  cycles as in release 1.5. Random placement with a fine interleave runs at 2.39 node steps a cycle
+  (release 1.5: 1.69) over the bench's eight tables. Every rate under the conditions of *Throughput*
+  in :doc:`spec` is unchanged.
+- ``REVISION`` at address 0x0004 reads 0x16.
+- The clk_core mean register arrival is -2.7, +0.8 and +2.7 ps from release 1.0's at SS, TT and FF
+  (``make measure``), and the clk_cfg mean 4.3, 3.7 and 3.7 ps later than release 1.0's (section
+  *Clocks and resets*).
+- Scan chains 0 to 14 hold 889 or 890 flops and chain 15 holds 138, and repair put inverter pairs
+  on the chains, so the inversion counts of section *Scan* differ from the flop counts.
+- The 550 spare cells stand in 50 clusters, all free, and no register is more than 18.3 um from a
+  spare flop.
+- The block draws 67.1 mW on the workload at TT, and its drop at the stated feed offset is 2.39% on
+  VDD and 2.39% on VSS. The layout holds 2,520 hold buffers and 54,763 placed cells.
+
 Outline and pins
 ================
 
@@ -213,20 +237,21 @@ clock           functional  shift     setup            hold
 =====================================  =======================  ==================
 figure                                 ``clk_core``             ``clk_cfg``
 =====================================  =======================  ==================
-mean register arrival, SS, TT, FF      290.1, 214.4, 172.8 ps   81.3, 59.4, 47.3 ps
+mean register arrival, SS, TT, FF      290.2, 215.3, 173.3 ps   79.4, 58.3, 46.5 ps
 release 1.0, SS, TT, FF                292.9, 214.5, 170.6 ps   75.1, 54.6, 42.8 ps
-skew, SS, TT, FF                       37.6, 24.9, 22.8 ps      2.1, 3.2, 4.0 ps
-port registers from the mean, SS       within 19.0 ps           within 1.3 ps
-memory clock pins before the mean, SS  48 to 70 ps
+skew, SS, TT, FF                       22.9, 19.9, 20.7 ps      4.0, 4.2, 4.5 ps
+port registers from the mean, SS       within 11.1 ps           within 2.7 ps
+memory clock pins before the mean, SS  44 to 70 ps
 =====================================  =======================  ==================
 
-The figures come from ``make measure`` on the final layout of release 1.5, which also fails when
+The figures come from ``make measure`` on the final layout of release 1.6, which also fails when
 the clk_core mean leaves release 1.0's by more than 3 ps at any corner. The top of the clk_core
-tree is set for that (record *Release 1.5*). The clk_cfg mean has no such bound. It moved 13 ps
-later at SS in release 1.1, 38.5 ps in release 1.4 and 6.2 ps in release 1.5, as the tree builder
+tree is set for that (record *Release 1.6*). The clk_cfg mean has no such bound. It moved 13 ps
+later at SS in release 1.1, 38.5 ps in release 1.4, 6.2 ps in release 1.5 and 4.3 ps in release
+1.6, as the tree builder
 laid the tree of its 138 registers out anew. Every ``cfg_*`` input is either the request, which passes a two-flop
 synchronizer, or held stable for the whole handshake phase, so a chip that balanced its clk_cfg
-launch clock to release 1.0 loses only static hold margin on them, 4.5 ps at FF, which it should
+launch clock to release 1.0 loses only static hold margin on them, 3.7 ps at FF, which it should
 time from the views.
 
 Sign-off holds every register on a port path within 30 ps of its clock's mean arrival at each
@@ -319,11 +344,12 @@ change at the mean arrival itself and pads its own input paths for hold, so the 
 delay in front of the block's inputs as long as its launching clock is not earlier than the block's
 mean. Outputs are timed for hold against a capture at the mean arrival with no outside delay and 8
 ps of uncertainty, so a capturing register of the chip whose clock comes later than the block's mean
-needs hold padding on the chip's side. The release 1.5 layout holds 3,105 hold buffers, 2,929 of
-them behind input ports, 123 on scan shift paths and 53 between registers (``make hold-buffers``,
-and record *Hold buffers by cause* for the method). Release 1.4 held 3,855 and release 1.1 3,539.
+needs hold padding on the chip's side. The release 1.6 layout holds 2,520 hold buffers, 2,403 of
+them behind input ports, 90 on scan shift paths and 27 between registers (``make hold-buffers``,
+and record *Hold buffers by cause* for the method). Release 1.5 held 3,105, release 1.4 3,855 and
+release 1.1 3,539.
 
-``make handoff`` builds the views of the release 1.5 layout into ``build/handoff/``:
+``make handoff`` builds the views of the release 1.6 layout into ``build/handoff/``:
 
 ====================================  ==========  ================================================
 view                                  sets        use
@@ -349,7 +375,7 @@ Each SDC is its mode's sign-off constraints made self-contained. It states the m
 arrivals that the layout measured at each corner, and its port delays are numbers against a
 reference register whose clock arrives nearest that mean (``-reference_pin``), so it needs no
 script of ours. It belongs to the layout of the same hand-off alone. The chip can time the netlist
-with the SPEF and this SDC and compare the result with the block's sign-off slacks (setup +46.2 ps at SS, hold +5.6 ps at FF, record *Release 1.5*), to
+with the SPEF and this SDC and compare the result with the block's sign-off slacks (setup +50.8 ps at SS, hold +2.9 ps at FF, record *Release 1.6*), to
 check that it reads the views as we do. Each Liberty model was written in a session with its corner
 alone and without the driving cell on the clock port, and ``make handoff`` compares its port slacks
 with the flat netlist's. In flat timing of the chip the chip's constraints govern, and the block's
@@ -386,22 +412,22 @@ The block has 16 scan chains, which never mix clocks. Chain i runs from ``scan_i
 ``scan_out[i]``. Chains 0 to 14 hold the ``clk_core`` flops and chain 15 the ``clk_cfg`` flops.
 Both clocks shift at 10 ns. The kit's scan flop has only an inverted output, so every flop
 inverts, and the inversion counts below would include any inverter pair that timing repair added
-(release 1.5 has none on a chain).
+(release 1.6 has 28 such pairs, on 14 of the 16 chains).
 
 =====  ============  =====  ==========  =====  ============  =====  ==========
 chain  clock         flops  inversions  chain  clock         flops  inversions
 =====  ============  =====  ==========  =====  ============  =====  ==========
-0      ``clk_core``  888    888         8      ``clk_core``  888    888
-1      ``clk_core``  888    888         9      ``clk_core``  888    888
-2      ``clk_core``  888    888         10     ``clk_core``  888    888
-3      ``clk_core``  888    888         11     ``clk_core``  888    888
-4      ``clk_core``  888    888         12     ``clk_core``  888    888
-5      ``clk_core``  888    888         13     ``clk_core``  888    888
-6      ``clk_core``  888    888         14     ``clk_core``  888    888
-7      ``clk_core``  888    888         15     ``clk_cfg``   138    138
+0      ``clk_core``  889    893         8      ``clk_core``  890    892
+1      ``clk_core``  890    894         9      ``clk_core``  890    890
+2      ``clk_core``  890    892         10     ``clk_core``  890    898
+3      ``clk_core``  890    898         11     ``clk_core``  890    894
+4      ``clk_core``  890    892         12     ``clk_core``  890    892
+5      ``clk_core``  890    892         13     ``clk_core``  890    894
+6      ``clk_core``  890    896         14     ``clk_core``  890    896
+7      ``clk_core``  889    889         15     ``clk_cfg``   138    140
 =====  ============  =====  ==========  =====  ============  =====  ==========
 
-The table comes from ``build/flow/reports/scan_chains.rpt`` of the release 1.5 layout (13,320
+The table comes from ``build/flow/reports/scan_chains.rpt`` of the release 1.6 layout (13,348
 ``clk_core`` flops, the epoch and sent flag flops among them, and 138 ``clk_cfg`` flops), and
 ``make scan-shift`` shifted all 16 chains in simulation. Each flop's position and polarity is in
 ``scan_chain_flops.rpt`` beside it. The spare flops are on no chain. Their clocks are tied off,
@@ -452,7 +478,7 @@ VSS points                        (2.0 + 40 i, 21.28 + 40 j) um, half a pitch ab
 snapping                          each point moves along x onto the nearest M7 strap of
                                   its net, and points outside the core are left out
 points                            30 a net, five columns of six
-current                           92 mA a net at 64.2 mW, 3.1 mA a point on average
+current                           96 mA a net at 67.1 mW, 3.2 mA a point on average
 ================================  ====================================================
 
 The chip must place every slice on this pitch at this offset, so that its supply array meets each
@@ -462,14 +488,15 @@ writes them from the grid (``FEED_OFFSET_X`` and ``FEED_OFFSET_Y`` give another 
 ================================  ========================  ========================
 offset of the VDD array           drop on VDD               drop on VSS
 ================================  ========================  ========================
-(2.0, 1.28) um, the interface     2.60% (18.2 mV)           2.21% (15.5 mV)
+(2.0, 1.28) um, the interface     2.39% (16.8 mV)           2.39% (16.7 mV)
 (12, 20) um, release 1.0          5.85% (40.9 mV)           7.91% (55.4 mV)
 ================================  ========================  ========================
 
-The drop at the interface offset comes from the sign-off power and ir checks on the release 1.5
-layout (release 1.4: 2.45% and 2.40%; release 1.1 and 1.2: 2.08% and 2.19%, with fewer hold
+The drop at the interface offset comes from the sign-off power and ir checks on the release 1.6
+layout (release 1.5: 2.60% and 2.21%; release 1.4: 2.45% and 2.40%; release 1.1 and 1.2: 2.08% and 2.19%, with fewer hold
 buffers and no setup margin in the routed repair). The worst VDD node lies beside the memory clock
-taps at (106.9, 141.2) um. The second row is release 1.0's worst offset, found by our estimate over a 4 um grid and
+taps of the south engines at (98.2, 62.9) um, and the worst VSS node at engine 1's key memory at
+(163.9, 202.3) um. The second row is release 1.0's worst offset, found by our estimate over a 4 um grid and
 measured by ``make offset-drop``; there the feed columns fall between the memory columns, and the
 worst nodes are the key memories of engines 1 and 3.
 
@@ -507,9 +534,10 @@ Drop budget
 The block's limit is 3% of the rail for each rail at TT (21 mV at 0.7 V), computed from ideal
 sources at the feed points. It counts 4 mW on each root table and 2.5 mW on each context memory on
 top of the power that their views give in the workload, in which the gated memory clocks of the
-engines run in 30 to 46% of the cycles in release 1.5 (root tables 8 and 14%). The chip's own drop from its supply to the feed points
+engines run in 34 to 50% of the cycles in release 1.6 (root tables 9 and 15%). The chip's own drop from its supply to the feed points
 is not in the block's limit and adds to it, so the chip must budget its share on top of the block's
-3%. The block uses 2.60% on VDD and 2.21% on VSS in release 1.5 (release 1.4: 2.45% and 2.40%; release
+3%. The block uses 2.39% on VDD and 2.39% on VSS in release 1.6 (release 1.5: 2.60% and 2.21%; release 1.4:
+2.45% and 2.40%; release
 1.1: 2.08% and 2.19%). Release
 1.0 used 2.99% and 2.95% at rail ends in the intake and beside the first pass-through column, which
 the rail-end straps now feed (records *Static drop closure* and *Drop margin*).
@@ -529,10 +557,11 @@ M6     683 of 3,476              19.6%               18.3%               2,793
 M7     595 of 2,680              22.2%               22.0%               2,085
 =====  ========================  ==================  ==================  ====================
 
-The shares come from ``make measure`` on the release 1.5 layout, with the grid of release 1.1. No track over the block is reserved for
+The shares come from ``make measure`` on the release 1.6 layout, with the grid of release 1.1. No track over the block is reserved for
 the chip. The block routes signals on M2 to M7 over its whole area, with the crossbar north to south
-on M5 and M7 and the pass-through west to east on M4 and M6. The release 1.5 abstract leaves 21 of the 3,476 M6 tracks and 972 of the 2,680 M7 tracks open
-across the whole block, and 66.4% and 81.0% of their length (release 1.4: 11 and 1,082; release
+on M5 and M7 and the pass-through west to east on M4 and M6. The release 1.6 abstract leaves 18 of the 3,476 M6 tracks and 1,026 of the 2,680 M7 tracks open
+across the whole block, and 66.4% and 82.6% of their length (release 1.5: 21 and 972; release 1.4:
+11 and 1,082; release
 1.1: 15 and 1,108; release 1.0: 18 and 618, with the
 block's wire on its pins among the obstructions). The straps and the block's own wires block the rest, and the chip takes those blockages from the abstract. On a nine-layer stack M8
 and M9 over the slice are free, since the GDS has no shape on V7, M8, V8 or M9, and the block's SPEF

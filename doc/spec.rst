@@ -143,7 +143,7 @@ The block sustains ``ENGINES`` node steps a cycle. With ``ENGINES`` = 4 that is 
 
 IPv4 walks of one to three steps run at one lookup a cycle at four and at three engines. A loop is the fabric latency plus 7 cycles. After ``chN_req_ready`` of one channel is low for 1 to 8 cycles under these conditions, the rate is back to ``ENGINES`` node steps a cycle within 2,000 cycles plus 100 loops of the end of the stall, at four and at three engines (5,100 cycles at a latency of 24). The steps that found their request register occupied park and come back one loop later, and the engines can take many loops to settle into a common rhythm again, since the intake hands lookups over in order.
 
-A stream that stays inside one subtree gets one step a cycle with a coarse interleave, at four and at three engines. Its home engine retires and starts a walk in the same slot even when every walk in the loop retires in turn, since the credit behind the engine's ``rsp_ready`` counts the result that leaves its result buffer in the same cycle (section *Unit interfaces*). With random placement and a fine interleave, walks that their home engine refuses go to the engines that have room. The workload run also reports both rates, and neither is a target.
+A stream that stays inside one subtree gets one step a cycle with a coarse interleave, at four and at three engines. Its home engine retires and starts a walk in the same slot even when every walk in the loop retires in turn, since the credit behind the engine's ``rsp_ready`` counts the result that leaves its result buffer in the same cycle (section *Unit interfaces*). With random placement and a fine interleave, walks that their home engine refuses go to the engines that have room, and the rate is at least that of release 1.4 on the same tables. The workload run also reports both rates.
 
 Control port
 ============

@@ -94,6 +94,15 @@ release 1.5                 detailed route  +15.7    0        -38.2   --        
 release 1.5                 repair, fill    +40.2    0        +6.6    --        0     56,656  9,159
 release 1.5                 hold trim       +44.0    0        +4.3    --        0     55,591  9,077
 release 1.5                 sign-off        +46.2    0        +5.6    --        0     55,591  8,924
+release 1.6                 synthesis       +3       0        --      --        --    42,862  6,750
+release 1.6                 global place    -51.6    -1,309   -4.5    --        --    --      --
+release 1.6                 place, repair   +36.6    0        +19.7   --        --    50,758  8,523
+release 1.6                 clock tree      +19.3    0        -35.4   --        --    52,355  8,746
+release 1.6                 global route    +7.3     0        -32.1   129       --    52,355  --
+release 1.6                 detailed route  +26.1    0        -30.4   --        0     52,355  --
+release 1.6                 repair, fill    +41.4    0        +6.4    --        0     55,597  9,010
+release 1.6                 hold trim       +42.7    0        +6.4    --        0     54,763  8,942
+release 1.6                 sign-off        +50.8    0        +2.9    --        0     54,763  8,789
 ==========================  ==============  =======  =======  ======  ========  ====  ======  =========
 
 Synthesis slack is the synthesis tool's own estimate of the layout. In the first full pass the
@@ -140,3 +149,6 @@ drive scan_out across the die set its WNS; placement repair buffers them. Record
 - release 1.5, the whole flow on the mended RTL, built from a clean checkout of commit 07ded65 by
   ``make signoff``: *Release 1.5*. The clock stage sets the top of the clk_core tree before
   routing, and the hold trim stage no longer touches it.
+- release 1.6, the whole flow on the mended RTL, built from a clean checkout of commit e4ac1cb by
+  ``make signoff``: *Release 1.6*. The clock stage takes one buffer out of the top of the clk_core
+  tree before it sets the top cells.

@@ -1,25 +1,25 @@
 name,figure,value
-housefly_lpm,bench_cycles,20958
-housefly_lpm,bench_fine_interleave_steps_per_cycle,1.586
+housefly_lpm,bench_cycles,17965
+housefly_lpm,bench_fine_interleave_steps_per_cycle,2.433
 housefly_lpm,bench_ipv4_lookups_per_cycle,1
-housefly_lpm,bench_one_subtree_steps_per_cycle,0.977
+housefly_lpm,bench_one_subtree_steps_per_cycle,1
 housefly_lpm,bench_passthru_latency_cycles,2
 housefly_lpm,bench_step_latency_cycles,7
 housefly_lpm,bench_steps_per_cycle,4
-housefly_lpm,cell_area_um2,8923.51
+housefly_lpm,cell_area_um2,8788.49
 housefly_lpm,core_area_um2,37298
 housefly_lpm,die_area_um2,38155.3
 housefly_lpm,excepted_endpoints,340
 housefly_lpm,exceptions,14
-housefly_lpm,hold_slack_ns,0.005554
-housefly_lpm,logic_power_mw,18.1156
+housefly_lpm,hold_slack_ns,0.00288
+housefly_lpm,logic_power_mw,18.6409
 housefly_lpm,max_delays_ns,4.709
 housefly_lpm,period_ns,0.909
-housefly_lpm,power_mw,64.1533
-housefly_lpm,setup_slack_ns,0.046152
-housefly_lpm,synth_cells,42838
-housefly_lpm,timed_endpoints,57770
-housefly_lpm,wire_length_um,711027
+housefly_lpm,power_mw,67.1146
+housefly_lpm,setup_slack_ns,0.05081
+housefly_lpm,synth_cells,42862
+housefly_lpm,timed_endpoints,57882
+housefly_lpm,wire_length_um,726241
 housefly_lpm-epoch,bench_cycles,18576
 housefly_lpm-epoch,bench_fine_interleave_steps_per_cycle,2.332
 housefly_lpm-epoch,bench_ipv4_lookups_per_cycle,1
