@@ -15,8 +15,8 @@ registers are in :doc:`spec` and :doc:`interface`, and the exact pin bands are i
 
 Release 1.6 is the current layout, built from the RTL by the whole flow (record *Release 1.6*).
 ``make signoff`` on a clean checkout of commit e4ac1cb gave SIGNOFF PASS, and the project's own
-checks passed. ``signoff run --release`` judges the same build at the commit that adds these
-figures. Release 1.5 is signed off at commit c417723 in the same way (record *Release
+checks passed, and ``signoff run --release`` on the same build at commit a731f88, which adds the
+figures, gave SIGNOFF PASS. Release 1.6 is signed off at commit a731f88. Release 1.5 is signed off at commit c417723 in the same way (record *Release
 1.5*). Release 1.4 is signed off at commit 7119f77 in the same way (record *Release
 1.4*). Release 1.1 is signed off at commit 52a3db8: on a clean checkout, ``make signoff`` and
 ``signoff run --release`` both gave SIGNOFF PASS, and the project's own checks passed (record

@@ -159,8 +159,12 @@ sign-off command.
 - ``make hold-buffers``: 2,520 hold buffers, 2,403 behind input ports, 90 on scan shift paths and
   27 between registers.
 - ``make bench-engines3`` passed all 26 tests at three engines.
-- ``signoff run signoff/housefly_lpm.toml --release -j 8`` judges the same build at the commit that
-  adds ``runs/signoff.csv`` and the documents.
+- ``signoff run signoff/housefly_lpm.toml --release -j 8`` then judged the same build at commit
+  a731f88, which adds ``runs/signoff.csv``, documents and the layout picture to commit e4ac1cb and
+  changes no input of the layout or of the sign-off command. It took 53 minutes and gave **SIGNOFF
+  PASS**, 31 passed; not applicable: frozen, antenna and levels. The lock check passed 3 of 3, with
+  no pending row for this design, and the record check 23 of 23. Release 1.6 is signed off at
+  commit a731f88.
 
 Before and after
 ----------------
